@@ -83,9 +83,22 @@ module lfe_top_ahb
       5'd1: register_value = {29'b0, enable_now, plan_busy, init_done};
       5'd2: register_value = plan_count;
       5'd3: register_value = {24'b0, stranded_count};
-      5'd4, 5'd5, 5'd6, 5'd7: register_value = stranded[32*index[1:0] +: 32];
-      5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13: register_value = ~link_up[32*index[2:0] +: 32];
-      5'd16, 5'd17, 5'd18, 5'd19, 5'd20, 5'd21: register_value = pending[32*index[2:0] +: 32];
+      5'd4: register_value = stranded[31:0];
+      5'd5: register_value = stranded[63:32];
+      5'd6: register_value = stranded[95:64];
+      5'd7: register_value = stranded[127:96];
+      5'd8: register_value = ~link_up[31:0];
+      5'd9: register_value = ~link_up[63:32];
+      5'd10: register_value = ~link_up[95:64];
+      5'd11: register_value = ~link_up[127:96];
+      5'd12: register_value = ~link_up[159:128];
+      5'd13: register_value = ~link_up[191:160];
+      5'd16: register_value = pending[31:0];
+      5'd17: register_value = pending[63:32];
+      5'd18: register_value = pending[95:64];
+      5'd19: register_value = pending[127:96];
+      5'd20: register_value = pending[159:128];
+      5'd21: register_value = pending[191:160];
       default: register_value = '0;
     endcase
   end

@@ -71,6 +71,7 @@ module lfe_top_sequencer
   logic                    quiet;
   logic                    idle_again;
   logic                    complete;
+  logic                    completed;
   logic [GROUP_W-1:0]      beat;
   logic [NUM_GROUPS-1:1]   group_used;
   logic [NUM_GROUPS-1:0]   group_follows;
@@ -103,7 +104,7 @@ module lfe_top_sequencer
   end
 
   assign init_done_all = &init_done_q;
-  assign busy = state != IDLE;
+  assign busy = state != IDLE || completed;
 
   // step conditions
   assign settled = settle_count == 4'd0;
@@ -202,11 +203,16 @@ module lfe_top_sequencer
     end
   end
 
+  // counted a cycle late to keep the group 0 check off the adder, busy covers the gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      completed <= 1'b0;
       plan_count <= '0;
-    end else if (complete) begin
-      plan_count <= plan_count + 1'b1;
+    end else begin
+      completed <= complete;
+      if (completed) begin
+        plan_count <= plan_count + 1'b1;
+      end
     end
   end
 
