@@ -1,0 +1,201 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, in independent passes that were
+given only the requirements and the plan. Each pass hunted one class of
+failure across the whole design by working concrete cases through it: ordinary
+operation (O), limits, errors and mode changes (L), and budgets (B). Only
+faults that could be shown with a failing case were kept. The plan was then
+fixed. A second round on the refined slice pipeline and sequencer found five
+more cases (S). The table keeps every finding, its fix and the test or run that
+covers it.
+
+Bench runs are named by their ``+test=`` argument. The message model and the
+slice pipeline model are described in Model checking and run by ``make
+model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Sweep reads and dequeue reads share one R register. With the QM
+       dequeuing every second cycle during a sweep they collide, so either the
+       sweep takes about 2,048 cycles or ``deq_ready`` stays low for about
+       1,030.
+     - serious
+     - Dequeue reads have their own 4:1 select and W register feeding the
+       write-back.
+     - ``deq_collide`` (sweep time and ``deq_ready`` duty under dequeue
+       traffic), random seeds 1 and 2
+   * - O2
+     - A sweep pause cannot stop a read already at the bank. Cell 4 with two
+       groups holds R while cell 5's read returns, and cell 5's moved
+       destinations are lost. A full list does the same.
+     - serious
+     - A sweep read is issued only when a list entry is free for it, counting
+       the reads in flight, so R never holds.
+     - slice pipeline model, ``list_full`` (``ret_ready`` low mid-sweep)
+   * - O3
+     - A dequeue arriving while a multi-group entry is held in R applies only
+       to copies already formed. Cell 5 owes d1, d2, d3 on three alternates,
+       a dequeue (5, {d3}) arrives after the first copy, and d3 is sent twice.
+     - serious
+     - Each swept entry becomes one list entry holding its whole moved mask,
+       split by group at the head. Dequeues update every list entry of their
+       cell, the entry entering L and the return register.
+     - slice pipeline model, ``deq_collide`` (dequeue between copies of an
+       eight-group entry)
+   * - O4
+     - An enqueue classified against the sweep pointer on arrival can lose its
+       bank slot to the sweep read of its own entry. The sweep reads zero, the
+       enqueue writes later and its moved destinations are never sent.
+     - serious
+     - Classification happens at the bank grant. An enqueue written before
+       its entry's sweep read is left to the sweep, a later one is moved on
+       arrival.
+     - slice pipeline model, ``enq_window`` (enqueue to the entry under the
+       pointer)
+   * - O5
+     - The dequeue read-modify-write has no forwarding. Two dequeues of cell 6
+       in consecutive cycles both read the old residue and the first clear is
+       undone. An enqueue of a recycled cell 6 can be overwritten by the last
+       dequeue's write-back.
+     - serious
+     - A dequeue or enqueue of a cell whose write-back is in flight waits
+       until it lands.
+     - slice pipeline model, ``deq_collide`` (back-to-back dequeues of one
+       cell, enqueue right after the last dequeue)
+   * - L1
+     - After a plan the QM must route around the failed link, but no port
+       tells it the new routes. A cell enqueued in the gap is lost or sent
+       twice.
+     - serious
+     - The route port offers the plan, one beat per alternate, after every
+       slice has swept. Slices move enqueues that meet F until the last beat
+       is accepted, and the next plan waits for it.
+     - message model, ``enq_window`` (enqueues between sweep end and route
+       acceptance)
+   * - L2
+     - When ``ref_rst_n`` is released, the fabric side compares held levels
+       with the capture registers' reset value for 13 to 21 cycles. A down
+       link reads as up, or every live link appears to fail and the map is
+       cleared.
+     - serious
+     - A valid flag, set by the first capture after the reference reset and
+       synchronized one stage deeper than the levels, gates the comparison.
+     - ``ref_reset`` (reference reset alone in mid-traffic with links down,
+       then a new fault right after it ends)
+   * - L3
+     - A multi-group entry held in R lets a later copy carry a destination
+       that a dequeue has just cleared. The return register, outside the
+       list, has the same hole while ``ret_ready`` is low.
+     - serious
+     - As O3, and the return register is under the dequeue update. The return
+       port may lose destinations, or withdraw the copy, while ``ret_ready``
+       is low.
+     - slice pipeline model, ``deq_collide`` (dequeue while a copy of its
+       cell waits on the return port)
+   * - L4
+     - A link that is down when ``rst_n`` is released, or before software sets
+       ENABLE, never gives an edge, so its cells are never moved.
+     - serious
+     - When ENABLE rises, every link whose synchronized level is down enters
+       the pending set.
+     - ``fabric_reset`` (fabric reset alone in mid-traffic with a link held
+       down), ``enable_down``
+   * - L5
+     - Destinations reached only by links that all fail together stay in the
+       residues and in no map row, and are never moved when a link comes back.
+     - moderate
+     - They form a stranded set in the route map unit, which is reported and
+       planned again whenever a link comes up.
+     - ``stranded`` (every link reaching a destination fails, one returns)
+   * - B1
+     - An entry with eight groups forms its last copy 11 cycles after its bank
+       read, against the 6 allowed.
+     - serious
+     - As O3: the entry is in the list with its copies fixed 2 cycles after
+       its read. The return port carries one copy a cycle, which no single
+       port can beat.
+     - read-to-list latency assertion in every bench run, slice pipeline
+       model
+   * - B2
+     - The register-to-register budget of 860 ps leaves out clock derate and,
+       across levels, skew. It is about 810 ps inside a partition and about
+       710 ps across levels.
+     - moderate
+     - Budgets restated. Every path between levels is registered at both
+       ends.
+     - placed timing of each level, flat timing across the hierarchy
+   * - B3
+     - The 50 ps early bank clock shrinks to about 28 ps at the fast corner
+       while the bank's 50 ps hold does not, so LVT or SLVT registers at the
+       bank pins miss hold by up to 10 ps on 552 inputs.
+     - moderate
+     - The registers at the bank pins are RVT, and room is left for one hold
+       buffer on each bank input.
+     - fast-corner hold in the slice's sign-off run, count of hold buffers at
+       the bank pins in the run record
+   * - B4
+     - The route map unit outline of 96 x 96 um gives 54.6% at the slice's
+       cell density, against 52%.
+     - minor
+     - Both outlines are derived from one cell density. The route map unit is
+       98 x 98 um.
+     - utilization check of the floorplan in CI
+   * - B5
+     - The plan counted 1,068 bank inputs (outputs included, the true figure
+       is 552) and 10 cycles of capture and synchronization (about 12 with the
+       wait for a ``ref_clk`` edge).
+     - minor
+     - Figures corrected. The failover total is 1,211 cycles.
+     - ``workload`` (``failover_cycles``)
+   * - S1
+     - Enqueues are classified at the bank grant, but the QM routes them by
+       the routes it holds when they are accepted. An enqueue accepted just
+       before the last route beat but granted after ``plan_close`` reaches the
+       slice is not moved, so its destination on the failed link is lost. One
+       accepted after the last beat, and so routed by the new routes, but
+       granted before ``plan_close`` arrives is moved as well and sent twice.
+     - serious
+     - ``route_hold`` closes the enqueue ports and drains the accepted
+       enqueues through classification before the first beat. ``plan_close``
+       comes with the last beat, and the enqueue ports open after it.
+     - message model, ``enq_window``
+   * - S2
+     - A dequeue can overtake an accepted enqueue of its cell that waits for
+       a busy bank. The enqueue then writes the full mask, and a destination
+       already dequeued (destination 3) is owed again.
+     - serious
+     - A dequeue waits for any accepted, unwritten enqueue of its cell. If that
+       enqueue is moved on arrival, the dequeue's mask is removed from its
+       moved mask.
+     - slice pipeline model, ``deq_collide``, random seeds 1 and 2
+   * - S3
+     - The next plan's broadcast overwrites the group masks that list entries
+       of the previous plan still need, so their copies go to the wrong links.
+     - serious
+     - A new plan is broadcast only when every slice reports ``drained``.
+     - ``multi_plan``, message model
+   * - S4
+     - A copy on the return port can be accepted in the cycle after a dequeue
+       of one of its destinations was accepted, because the dequeue's update
+       reaches the return register one cycle later.
+     - serious
+     - ``ret_valid`` is low in the dequeue's L cycle when the dequeue names
+       the return register's cell.
+     - slice pipeline model, ``deq_collide``
+   * - S5
+     - A plan with no alternates (every destination stranded) has no sweep to
+       finish and no route beat to accept, so the sequencer waits forever.
+     - serious
+     - A plan with no groups updates the map and the stranded set, skips the
+       sweep and the route phase, and completes.
+     - ``stranded``, ``multi_plan``
