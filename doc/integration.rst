@@ -1,0 +1,160 @@
+=================
+Integration notes
+=================
+
+Roanoke-LFE (``lfe_top``) is delivered as one hard block of 432 x 316 um,
+routed on M1 to M7, with four slices and the route map unit inside it. It
+runs on the fabric clock and takes the link-down inputs on the SerDes reference
+clock. The ports, registers and transfer rules are given in Interface. Figures
+marked as not yet measured are to be taken from the sign-off run of the
+revision that is handed over.
+
+
+Clocks and latencies
+====================
+
+=================================================  =========  =================
+Figure                                             Limit      Measured
+=================================================  =========  =================
+``clk`` insertion, top clock pin to any flop       595 ps     not yet measured
+``clk`` insertion, top pin to a partition pin      245 ps     not yet measured
+``clk`` insertion, partition pin to any flop       350 ps     not yet measured
+``ref_clk`` insertion, top clock pin to any flop   595 ps     not yet measured
+skew across the hierarchy                          100 ps     not yet measured
+skew inside a partition                            80 ps      not yet measured
+=================================================  =========  =================
+
+The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
+partition of this block. The port budgets assume that their registers are
+clocked at the same time as the registers of the engine's partitions, so the
+chip's clock tree must reach the QM's and the link-layer tiles' clock pins 245
+ps after it reaches the engine's ``clk`` and ``ref_clk`` pins. The hand-off
+includes the measured mean insertion of each clock, which replaces the planned
+figures in that balance. ``clk`` and ``ref_clk`` are asynchronous to each other
+and need no balance between them.
+
+
+Ports
+=====
+
+============================  =================  ============================  ====================
+Interface                     Edge               Budget (external delay)       Clock
+============================  =================  ============================  ====================
+QM port groups 0 to 3         south, each under  330 ps in, 380 ps out         ``clk``
+                              its slice
+route port                    south, between     330 ps in, 380 ps out         ``clk``
+                              slices 1 and 2
+load stream                   south, between     420 ps in                     ``clk``
+                              slices 1 and 2
+AHB-Lite slave                west               510 ps in and out             ``clk``
+``link_down[191:0]``          north              2.9 ns in                     ``ref_clk``
+``clk``, ``rst_n``            south centre
+``ref_clk``, ``ref_rst_n``    north centre
+scan and ``test_mode``        east               2 ns in and out, shift only   ``clk``, ``ref_clk``
+============================  =================  ============================  ====================
+
+The budgets are the specification's and count from the mean clock arrival at
+the registers on both sides. Hold is checked with 0 ps of external delay. The
+QM ports enter the block under their slice, so the QM should place each group's
+port registers directly south of it.
+
+
+Scan
+====
+
+The block has full scan with 64 chains, each of at most 700 flops, inside one
+partition and one clock domain. ``scan_en`` is 0 in functional mode and 1 in
+shift mode, where both clocks run at 100 MHz or slower. ``test_mode`` is 1 for
+scan test and bypasses the reset synchronizers, so that ``rst_n`` and
+``ref_rst_n`` reach the logic directly. The flops of the reset synchronizers
+are not on any chain.
+
+================  ======================  ===========  =================
+Chains            Level                   Clock        Length
+================  ======================  ===========  =================
+12s to 12s+11     slice s (s = 0 to 3)    ``clk``      not yet measured
+48 to 55          route map unit          ``clk``      not yet measured
+56 to 62          top                     ``clk``      not yet measured
+63                top                     ``ref_clk``  not yet measured
+================  ======================  ===========  =================
+
+
+Resets
+======
+
+``rst_n`` and ``ref_rst_n`` are active low and may be asserted
+asynchronously, released in either order and asserted alone. The block
+synchronizes their release. After ``rst_n`` is released each slice zeroes its
+residues, which takes about 260 cycles, and its QM ports hold ready low until
+then. The QM can leave reset at any time, since the block takes no transfer
+while it is in reset or initialising. A fabric reset alone clears every
+residue, so the QM treats all queued cells as untracked by the block afterwards.
+A reference reset alone stops fault detection until the first capture after it
+has reached the fabric side, and leaves the fabric side running. Interface
+gives the full behaviour of each reset.
+
+
+Software bring-up
+=================
+
+After every fabric reset:
+
+1. Start the load stream, so that every link group has been streamed at least
+   once.
+2. Write every map row (links 0 to 191, four words each) and every
+   reachability row (destinations 0 to 127, six words each).
+3. Wait until STATUS.INIT_DONE is 1.
+4. Set CTRL.ENABLE. Every link that is down at this point is planned at once.
+
+Software then watches PLAN_COUNT, PLAN_BUSY, STRANDED_COUNT and STRANDED. The
+tables should be changed only while PLAN_BUSY is 0, because a plan can run
+between two word writes of one row.
+
+
+Power
+=====
+
+The static IR-drop limit of 3% per rail is shared as 2% inside each partition
+and 1% in the top's grid, so the chip's grid must add its own drop on top of
+the block's 3%. The macro power is taken at 5 mW for each of the 17 256 x 128
+macros and 2 mW for each of the three 128 x 64 macros, 91 mW in all. The power
+of the standard cells is not yet measured.
+
+
+Revisions
+=========
+
+Two revisions are handed over, built from one frozen base.
+
+* The base revision is the design as placed and routed from the RTL.
+* The ECO revision clears a dequeue's destinations from a sweep read that hits
+  the same entry instead of reading the entry again. The change is applied to
+  the routed slice database, adding or moving at most 250 cells. The macros,
+  the clock tree, the route map unit and the top are unchanged, so the two
+  revisions have the same LEF, pins, clock latencies and port budgets.
+
+The two revisions differ only in the layout and netlist of the slice, which
+every one of the four slice instances shares. The ECO awaits the QM team's
+ordering review, so the chip chooses one of the two revisions.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of both revisions from a clean checkout and
+writes them to ``build/handoff/base/`` and ``build/handoff/eco/``.
+
+==============================================  ==================================================
+View                                            Content
+==============================================  ==================================================
+``lfe_top.gds``                                 the merged layout, partitions and macros included
+``lfe_top.lef``                                 the block's abstract (outline, pins, obstructions)
+``lfe_top_slow.lib``, ``lfe_top_fast.lib``      timing models at the slow and fast corners
+``lfe_top.v``                                   the routed netlist, partitions included
+``lfe_top.spef``                                the extracted parasitics of the top level
+``lfe_top.sdc``                                 the constraints of functional and shift mode
+==============================================  ==================================================
+
+The GDS of the base revision is the one in ``build/handoff/base/`` and the
+GDS of the ECO revision the one in ``build/handoff/eco/``. None of these files
+is kept in the repository.
