@@ -114,7 +114,7 @@ between two word writes of one row.
 Power
 =====
 
-The static IR-drop limit of 3% per rail is shared as 2% inside each partition
+The static IR-drop limit of 3% per rail is split as 2% inside each partition
 and 1% in the top's grid, so the chip's grid must add its own drop on top of
 the block's 3%. The macro power is taken at 5 mW for each of the 17 256 x 128
 macros and 2 mW for each of the three 128 x 64 macros, 91 mW in all. The power
