@@ -254,9 +254,9 @@ and is the only sizing parameter. It is 16 as planned and may lie between 8 and
 24. It is a package constant, since the top instantiates the partitions without
 parameter overrides, and it may be changed after the first synthesis. Each
 entry holds 139 bits and a cell compare, so the list is about 2,200 flops at 16
-entries (estimate). Any depth in the range keeps the sweep at one read a cycle
-with ``ret_ready`` high, since an entry waits at most 3 cycles between its read
-and the head. A deeper list absorbs more return-port back-pressure and
+entries (estimate). With ``ret_ready`` high, a credit returns about five
+cycles after its read is issued, so any depth in the range keeps the sweep at
+one read a cycle (estimate). A deeper list absorbs more return-port back-pressure and
 multi-group entries, and each doubling of the depth adds one gate level to the
 L loop.
 
@@ -277,14 +277,17 @@ ignored). The link-up mask comes from the top.
 Planner
 -------
 
-On ``plan_start`` the planner takes a snapshot of the buckets and forms
+On ``plan_start`` the planner takes a snapshot of the buckets and of the live
+links and forms
 
    F = OR of the map rows of ``plan_links`` | stranded (if ``plan_replan``) |
    deferred destinations of the last pass.
 
 It reads the failed links' map rows at one a cycle, then one reachability row a
-cycle for each destination d in F in index order, with cand = reach[d] &
-link_up.
+cycle for each destination d in F in index order. The candidates are cand =
+reach[d] & up, where up is ``link_up`` without ``plan_links``, taken at
+``plan_start``. A failed link that has come up again before its plan starts is
+therefore never its own alternate.
 
 * If cand is empty, d joins the stranded set.
 * Otherwise, while fewer than eight alternates are in use, the least-loaded
@@ -392,17 +395,18 @@ Clock        Period             Use
 ===========  =================  ==================================================
 
 ``rst_n`` (fabric) and ``ref_rst_n`` (reference) are active low and
-asynchronous at the top. Each passes through an ``lfe_reset_sync`` in the top,
-which asserts at once and releases after two edges of its clock. These two
-synchronizers hold the only asynchronously reset flops of the design, because
-the kit has no scan flop with an asynchronous reset, and they are left out of
-the scan chains. Every other register is reset synchronously. The partitions
+asynchronous at the top. The top synchronizes ``rst_n`` into ``clk`` and
+``ref_rst_n`` into both ``ref_clk`` and ``clk``, each with an
+``lfe_reset_sync`` that asserts at once and releases after two edges of its
+clock. These synchronizers hold the only asynchronously reset flops of the
+design, because the kit has no scan flop with an asynchronous reset, and they
+are left out of the scan chains. Every other register is reset synchronously. The partitions
 receive the synchronized fabric reset as a plain input and register it once at
 the partition edge before fanning it out.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz or slower. In ``func``, ``scan_en`` is held at 0 by case
-analysis. ``test_mode`` bypasses both reset synchronizers. Clock gates are
+analysis. ``test_mode`` bypasses the reset synchronizers. Clock gates are
 ``ICGx1`` cells behind ``lfe_clock_gate`` with their test enable driven by
 ``scan_en``. The R register has its own clock gate.
 
@@ -491,14 +495,14 @@ Every channel is 12 um wide, the specification's limit. The route port and the
 load stream (176 signals) enter on the south edge in the channel between slices
 1 and 2, which offers about 580 vertical tracks on M3 and M5. Over a partition
 the top routes only on M7, which is vertical, so every horizontal top wire runs
-in a channel or a band. The channel above the slices has about 770 horizontal
-tracks on M2, M4 and M6. The plan broadcast (1,088 bits to each slice) is the
-widest top bus. It is registered in the bands beside the route map unit and
-reaches the north edges of slices 0 and 3 directly. The parts of the north
-edges of slices 1 and 2 that lie under the route map unit are reached along the
-channel, which is the most congested place at the top (estimate, measured at
-the first top placement). The longest plan wire, from the route map unit to
-the far corner of slice 0, is about 220 um.
+in a channel or a band. The plan broadcast is the widest top bus. The top
+registers the plan once and each of its 1,088 bits fans out to the north edges
+of all four slices, so about 1,088 wires pass the route map unit horizontally.
+The channel above the slices offers about 770 horizontal tracks on M2, M4 and
+M6 and the 13 um north band about 830, so this is the most congested part of
+the top (estimate, to be measured at the first top placement). The longest
+plan wire, from the route map unit to the far corner of slice 0, is about 220
+um.
 
 The clock enters at the south centre, runs up the middle channel and along the
 channel above the slices to each partition's clock pin, about 360 um to the
