@@ -297,16 +297,18 @@ therefore never its own alternate.
   (lowest link index on a tie), or is deferred when none is in cand.
 
 The minimum over 192 candidates is taken in a tree of three pipeline stages
-(8 to 1, 8 to 1, 3 to 1). The map is then rewritten: the rows of the failed
-links are cleared and each moved destination is added to its alternate's row.
-Destinations planned out of the stranded set leave it. Used groups are packed
+(8 to 1, 8 to 1, 3 to 1). The planner clears each failed link's map row as it
+reads it, and after the selection adds each group's destinations to its
+alternate's row by a read-modify-write. Destinations planned out of the stranded set leave it. Used groups are packed
 from group 0 upwards in order of first use, and group masks are disjoint.
 ``plan_valid`` then rises with the plan and with ``plan_more`` when deferred
 destinations remain.
 
-For one failed link the plan takes at most 160 cycles: one map row, up to 128
-reachability rows, the selection pipeline and the read-modify-write of the
-failed and alternate rows (estimate, measured by the workload run).
+For one failed link and one alternate, as in the failover measurement, the plan
+takes at most 160 cycles: a few for the map row, one for each of up to 128
+destinations, about 8 for the reachability read and the selection pipeline,
+and 4 for each alternate's map rewrite (estimate, measured by the workload
+run).
 
 Table port
 ----------
