@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+LEVELS := lfe_slice lfe_route_map lfe_top
+
+# sources by level
+RTL_COMMON := rtl/lfe_pkg.sv rtl/lfe_clock_gate.sv rtl/lfe_ram_256x128.sv rtl/lfe_ram_128x64.sv \
+              rtl/lfe_sync.sv rtl/lfe_reset_sync.sv
+RTL_lfe_slice := $(RTL_COMMON) $(sort $(wildcard rtl/lfe_slice*.sv))
+RTL_lfe_route_map := $(RTL_COMMON) $(sort $(wildcard rtl/lfe_route_map*.sv))
+RTL_lfe_top := $(RTL_COMMON) $(sort $(wildcard rtl/lfe_top*.sv)) rtl/lfe_slice.sv rtl/lfe_route_map.sv
+RTL_ALL := $(RTL_COMMON) $(sort $(wildcard rtl/lfe_slice*.sv rtl/lfe_route_map*.sv rtl/lfe_top*.sv))
+RTL_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_128x64.sv
+
+# the top reads its partitions as black boxes
+BOXES_lfe_slice := -
+BOXES_lfe_route_map := -
+BOXES_lfe_top := lfe_slice,lfe_route_map
+RESETS_lfe_slice := rst_n
+RESETS_lfe_route_map := rst_n
+RESETS_lfe_top := rst_n,ref_rst_n
+
+# Rewrites $@ only when the sha256 of its prerequisites changes, so that a rule behind it runs on new
+# content and not on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# lint
+ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module lfe_top \
+	  $(RTL_ALL) $(RTL_MODELS) -v $(ASAP7_CELL_MODELS)
+
+# synthesis and equivalence
+include tools/synth.mk
+
+.PHONY: synth synth-slice synth-route-map synth-top
+synth: synth-slice synth-route-map synth-top
+synth-slice: build/synth/lfe_slice/lfe_slice.v
+synth-route-map: build/synth/lfe_route_map/lfe_route_map.v
+synth-top: build/synth/lfe_top/lfe_top.v
+
+# protocol models
+-include model/model.mk
+
+# testbench on the RTL, every level
+.PHONY: bench $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml -j 3 --only lock,design,bench --out build/signoff_$*_bench
+
+# constraints against the limits, on the synthesized netlists
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+define early_level
+early-$(1): build/synth/$(1)/$(1).v
+	signoff run signoff/$(1).toml -j 3 --early $$< --out build/signoff_$(1)_early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+# placement, routing and hand-off
+-include flow/flow.mk

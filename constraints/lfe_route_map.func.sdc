@@ -1,0 +1,41 @@
+create_clock -name clk -period 941.18 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the map and reachability banks have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# drivers and loads
+# timing views are written with LFE_SDC_VIEW set, because a driver here would be counted into every arc of the view
+if {![info exists ::env(LFE_SDC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+
+# load stream, link state, plan and table port, registered at both ends
+set top_inputs [get_ports {rst_n load_valid load_group* load_bucket* link_up* plan_start plan_links* plan_replan tbl_valid tbl_write tbl_region tbl_row* tbl_word* tbl_wdata*}]
+set_input_delay {*}$fabric -max 450 $top_inputs
+set_input_delay {*}$fabric -min 0 $top_inputs
+
+set top_outputs [get_ports {plan_valid plan_group_link* plan_group_mask* plan_more stranded* tbl_done tbl_rdata*}]
+set_output_delay {*}$fabric -max 450 $top_outputs
+set_output_delay {*}$fabric -min 0 $top_outputs
+
+# scan chain ends
+set_input_delay {*}$fabric -max 450 [get_ports scan_in*]
+set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
+set_output_delay {*}$fabric -max 450 [get_ports scan_out*]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out*]

@@ -1,0 +1,96 @@
+{
+  "top": "lfe_top",
+  "files": [
+    "rtl/lfe_pkg.sv",
+    "rtl/lfe_clock_gate.sv",
+    "rtl/lfe_ram_256x128.sv",
+    "rtl/lfe_ram_128x64.sv",
+    "rtl/lfe_sync.sv",
+    "rtl/lfe_reset_sync.sv",
+    "rtl/lfe_slice.sv",
+    "rtl/lfe_route_map.sv",
+    "rtl/lfe_route_map_banks.sv",
+    "rtl/lfe_route_map_first.sv",
+    "rtl/lfe_route_map_loads.sv",
+    "rtl/lfe_route_map_planner.sv",
+    "rtl/lfe_route_map_select.sv",
+    "rtl/lfe_route_map_table.sv",
+    "rtl/lfe_top.sv",
+    "rtl/lfe_top_ahb.sv",
+    "rtl/lfe_top_link_capture.sv",
+    "rtl/lfe_top_link_state.sv",
+    "rtl/lfe_top_load.sv",
+    "rtl/lfe_top_sequencer.sv",
+    "rtl/lfe_top_stranded.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lfe_tb",
+    "files": [
+      "model/lfe_model_pkg.sv",
+      "tb/lfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fabric_reset",
+      "+test=ref_reset",
+      "+test=enable_down",
+      "+test=deq_collide",
+      "+test=list_full",
+      "+test=enq_window",
+      "+test=stranded",
+      "+test=multi_plan",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lfe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lfe_top/config.mk",
+    "sdc": [
+      "constraints/lfe_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_failover_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

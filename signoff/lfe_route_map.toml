@@ -1,0 +1,76 @@
+include = "signoff/lfe_route_map.limits.toml"
+design = "designs/lfe_route_map.json"
+
+[files]
+synth = "build/synth/lfe_route_map/lfe_route_map.v"
+def = "build/flow/lfe_route_map/6_final.def"
+gds = "build/flow/lfe_route_map/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfe_route_map.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfe_route_map.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "link_up*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "plan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "stranded*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "tbl_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,97 @@
+include = "signoff/lfe_slice.limits.toml"
+design = "designs/lfe_slice.json"
+
+[files]
+synth = "build/synth/lfe_slice/lfe_slice.v"
+def = "build/flow/lfe_slice/6_final.def"
+gds = "build/flow/lfe_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfe_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfe_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[timing.port]]
+name = "enq_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "plan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "route_hold"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "sweep_done"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "enq_quiet"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "drained"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
