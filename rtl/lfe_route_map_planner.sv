@@ -124,12 +124,19 @@ module lfe_route_map_planner
   assign map_read = (state_q == MAP) && link_found && !clear_next_q;
   assign map_clear = (state_q == MAP) && clear_next_q;
 
-  always_ff @(posedge clk) begin
-    if (plan_start) begin
-      links_q <= plan_links;
-    end else if (map_clear) begin
-      links_q[link_index] <= 1'b0;
-    end
+  // plan_links comes straight from a register of the top, so the port sees only
+  // the last multiplexer in front of links_q
+  logic links_gclk;
+
+  lfe_clock_gate u_links_gate (
+    .clk         (clk),
+    .enable      (plan_start || map_clear),
+    .test_enable (scan_en),
+    .gclk        (links_gclk)
+  );
+
+  always_ff @(posedge links_gclk) begin
+    links_q <= plan_start ? plan_links : (links_q & ~(NUM_LINKS'(1) << link_index));
   end
 
   always_ff @(posedge clk) begin
@@ -277,7 +284,7 @@ module lfe_route_map_planner
     logic [LINK_W-1:0]   link_q;
     logic [NUM_DEST-1:0] mask_q;
 
-    assign write = init || (place && assign_group[g]);
+    assign write = init || !rst_n || (place && assign_group[g]);
 
     lfe_clock_gate u_gate (
       .clk         (clk),
@@ -287,7 +294,7 @@ module lfe_route_map_planner
     );
 
     always_ff @(posedge gclk) begin
-      if (init) begin
+      if (init || !rst_n) begin
         link_q <= '0;
         mask_q <= '0;
       end else begin
