@@ -69,8 +69,8 @@ module lfe_route_map_planner
   logic [NUM_DEST-1:0]       stranded_q;
   logic [NUM_LINKS-1:0]      alternate_q;
   logic [NUM_GROUPS-1:0]     used_q;
-  logic [GROUP_W-1:0]        rewrite_group_q;
-  logic [1:0]                rewrite_step_q;
+  logic [1:0]                rewrite_pair_q;
+  logic [2:0]                rewrite_step_q;
   logic                      issue_valid_q;
   logic [6:0]                issue_dest_q;
   logic                      read_valid_q;
@@ -311,31 +311,39 @@ module lfe_route_map_planner
     assign plan_group_mask[NUM_DEST*g +: NUM_DEST] = mask_q;
   end
 
-  // map rewrite, one group every four cycles
-  logic rewrite_read;
-  logic rewrite_write;
-  logic rewrite_last;
+  // map rewrite, groups in pairs: read, read, wait, write, write
+  logic [GROUP_W-1:0] rewrite_group;
+  logic               rewrite_second;
+  logic               second_used;
+  logic               pair_done;
+  logic               rewrite_last;
+  logic               rewrite_read;
+  logic               rewrite_write;
 
-  assign rewrite_read = (state_q == REWRITE) && (rewrite_step_q == 2'd0);
-  assign rewrite_write = (state_q == REWRITE) && (rewrite_step_q == 2'd3);
-  assign rewrite_last = (rewrite_group_q == GROUP_W'(NUM_GROUPS - 1)) || !used_q[rewrite_group_q + 1'b1];
+  assign rewrite_second = (rewrite_step_q == 3'd1) || (rewrite_step_q == 3'd4);
+  assign rewrite_group = {rewrite_pair_q, rewrite_second};
+  assign second_used = used_q[{rewrite_pair_q, 1'b1}];
+  assign rewrite_read = (state_q == REWRITE) && ((rewrite_step_q == 3'd0) || ((rewrite_step_q == 3'd1) && second_used));
+  assign rewrite_write = (state_q == REWRITE) && ((rewrite_step_q == 3'd3) || ((rewrite_step_q == 3'd4) && second_used));
+  assign pair_done = (state_q == REWRITE) && ((rewrite_step_q == 3'd4) || ((rewrite_step_q == 3'd3) && !second_used));
+  assign rewrite_last = (rewrite_pair_q == 2'd3) || !used_q[{rewrite_pair_q + 2'd1, 1'b0}];
 
   always_ff @(posedge clk) begin
     if (state_q != REWRITE) begin
-      rewrite_step_q <= 2'd0;
-      rewrite_group_q <= '0;
+      rewrite_step_q <= 3'd0;
+      rewrite_pair_q <= 2'd0;
+    end else if (pair_done) begin
+      rewrite_step_q <= 3'd0;
+      rewrite_pair_q <= rewrite_pair_q + 2'd1;
     end else begin
-      rewrite_step_q <= rewrite_step_q + 2'd1;
-      if (rewrite_write) begin
-        rewrite_group_q <= rewrite_group_q + 1'b1;
-      end
+      rewrite_step_q <= rewrite_step_q + 3'd1;
     end
   end
 
   assign map_ce = map_read || map_clear || rewrite_read || rewrite_write;
   assign map_we = map_clear || rewrite_write;
-  assign map_addr = (state_q == MAP) ? link_index : group_link[rewrite_group_q];
-  assign map_wdata = (state_q == MAP) ? '0 : (map_rdata | group_mask[rewrite_group_q]);
+  assign map_addr = (state_q == MAP) ? link_index : group_link[rewrite_group];
+  assign map_wdata = (state_q == MAP) ? '0 : (map_rdata | group_mask[rewrite_group]);
 
   // sequence
   always_comb begin
@@ -362,7 +370,7 @@ module lfe_route_map_planner
         end
       end
       REWRITE: begin
-        if (rewrite_write && rewrite_last) begin
+        if (pair_done && rewrite_last) begin
           state_d = DONE;
         end
       end
