@@ -34,11 +34,14 @@ endef
 FORCE:
 
 # lint
+# the kit's cell models only stand in for the clock gate, so their own warnings are switched off
 ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module lfe_top \
+	@mkdir -p build/lint
+	printf '`verilator_config\nlint_off -file "$(ASAP7_CELL_MODELS)"\n' > build/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module lfe_top build/lint/kit.vlt \
 	  $(RTL_ALL) $(RTL_MODELS) -v $(ASAP7_CELL_MODELS)
 
 # synthesis and equivalence

@@ -2,7 +2,7 @@ create_clock -name clk -period 941.18 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# functional mode
+# scan shift held off
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

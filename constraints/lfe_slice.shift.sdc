@@ -2,7 +2,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode
+# scan chains shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

@@ -3,7 +3,7 @@ create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ref_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ref_clk}]
 
-# shift mode
+# scan shift with the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

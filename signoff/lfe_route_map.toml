@@ -62,12 +62,18 @@ input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
+modes = ["func"]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
 modes = ["shift"]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
