@@ -50,11 +50,12 @@ AHB-Lite slave                west               510 ps in and out             `
 ``link_down[191:0]``          north              2.9 ns in                     ``ref_clk``
 ``clk``, ``rst_n``            south centre
 ``ref_clk``, ``ref_rst_n``    north centre
-scan and ``test_mode``        east               2 ns in and out, shift only   ``clk``, ``ref_clk``
+scan and ``test_mode``        east               250 ps in and out             ``clk``
 ============================  =================  ============================  ====================
 
 The budgets are the specification's and count from the mean clock arrival at
-the registers on both sides. Hold is checked with 0 ps of external delay. The
+the registers on both sides. Hold is checked with 0 ps of external delay. In
+shift mode every port has 2 ns of external delay. The
 QM ports enter the block under their slice, so the QM should place each group's
 port registers directly south of it.
 

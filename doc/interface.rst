@@ -24,16 +24,18 @@ Port           Dir    Width  Clock      Budget       Edge
 ``rst_n``      in     1      async                   south centre
 ``ref_clk``    in     1                              north centre
 ``ref_rst_n``  in     1      async                   north centre
-``test_mode``  in     1      static                  east
-``scan_en``    in     1      ``clk``    2 ns, shift  east
-``scan_in``    in     64     shift      2 ns         east
-``scan_out``   out    64     shift      2 ns         east
+``test_mode``  in     1      static     case         east
+``scan_en``    in     1      static     case         east
+``scan_in``    in     64     ``clk``    250 ps in    east
+``scan_out``   out    64     ``clk``    250 ps out   east
 =============  =====  =====  =========  ===========  ============
 
 ``clk`` is 1.0625 GHz (941.18 ps) and ``ref_clk`` 156.25 MHz (6.4 ns),
 asynchronous to each other. Both resets are active low and may be asserted and
-released at any time. ``scan_en`` is 0 in functional mode. The scan ports are
-used in shift mode only, with both clocks at 100 MHz or slower.
+released at any time. ``scan_en`` and ``test_mode`` are held by case analysis,
+at 0 in functional mode and at 1 in shift mode. In shift mode both clocks run at
+100 MHz or slower and every port has 2 ns of input or output delay, in place of
+the functional budgets listed here.
 
 Link-down inputs
 ----------------
@@ -272,7 +274,8 @@ signals take about 2 cycles from one end to the other, so the top samples a
 status only from 8 cycles after the request that it answers. The slice's QM
 ports are the top's ports without the ``qmN_`` prefix, with 370 ps input and 420
 ps output delay at the slice pins. Each partition registers ``rst_n`` once at
-its edge. ``scan_in``, ``scan_out`` and ``scan_en`` have 2 ns in shift mode.
+its edge. ``scan_in`` and ``scan_out`` have 450 ps in functional mode, and every
+partition port has 2 ns in shift mode.
 
 Top and slice
 -------------

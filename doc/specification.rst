@@ -307,8 +307,8 @@ destinations remain.
 For one failed link and one alternate, as in the failover measurement, the plan
 takes at most 160 cycles: a few for the map row, one for each of up to 128
 destinations, about 8 for the reachability read and the selection pipeline,
-and 4 for each alternate's map rewrite (estimate, measured by the workload
-run).
+and 4 for the map rewrite of one alternate (5 for each pair of alternates)
+(estimate, measured by the workload run).
 
 Table port
 ----------
@@ -595,9 +595,10 @@ mean clock arrival at the registers.
      - 450 ps
      - 450 ps of the 710 ps path between levels lie outside the partition
    * - ``scan_in``, ``scan_out``
-     - 2 ns
-     - 2 ns
-     - shift mode only (10 ns period)
+     - 450 ps, 2 ns
+     - 450 ps, 2 ns
+     - as the other partition ports in functional mode, and a fifth of the 10 ns
+       cycle in shift mode, where every port has 2 ns
 
 Power and IR drop
 -----------------
