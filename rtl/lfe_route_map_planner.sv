@@ -124,8 +124,8 @@ module lfe_route_map_planner
   assign map_read = (state_q == MAP) && link_found && !clear_next_q;
   assign map_clear = (state_q == MAP) && clear_next_q;
 
-  // plan_links comes straight from a register of the top, so the port sees only
-  // the last multiplexer in front of links_q
+  // the load enable goes to a clock gate, so plan_links passes a single
+  // multiplexer and keeps within its port budget
   logic links_gclk;
 
   lfe_clock_gate u_links_gate (
