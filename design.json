@@ -8,6 +8,15 @@
     "rtl/lfe_sync.sv",
     "rtl/lfe_reset_sync.sv",
     "rtl/lfe_slice.sv",
+    "rtl/lfe_slice_bank.sv",
+    "rtl/lfe_slice_dequeue.sv",
+    "rtl/lfe_slice_list.sv",
+    "rtl/lfe_slice_order.sv",
+    "rtl/lfe_slice_plan.sv",
+    "rtl/lfe_slice_port.sv",
+    "rtl/lfe_slice_read.sv",
+    "rtl/lfe_slice_return.sv",
+    "rtl/lfe_slice_sweep.sv",
     "rtl/lfe_route_map.sv",
     "rtl/lfe_route_map_banks.sv",
     "rtl/lfe_route_map_first.sv",

@@ -33,6 +33,15 @@
     "top": "lfe_tb",
     "files": [
       "rtl/lfe_slice.sv",
+      "rtl/lfe_slice_bank.sv",
+      "rtl/lfe_slice_dequeue.sv",
+      "rtl/lfe_slice_list.sv",
+      "rtl/lfe_slice_order.sv",
+      "rtl/lfe_slice_plan.sv",
+      "rtl/lfe_slice_port.sv",
+      "rtl/lfe_slice_read.sv",
+      "rtl/lfe_slice_return.sv",
+      "rtl/lfe_slice_sweep.sv",
       "rtl/lfe_top.sv",
       "rtl/lfe_top_ahb.sv",
       "rtl/lfe_top_link_capture.sv",

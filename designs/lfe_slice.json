@@ -7,7 +7,16 @@
     "rtl/lfe_ram_128x64.sv",
     "rtl/lfe_sync.sv",
     "rtl/lfe_reset_sync.sv",
-    "rtl/lfe_slice.sv"
+    "rtl/lfe_slice.sv",
+    "rtl/lfe_slice_bank.sv",
+    "rtl/lfe_slice_dequeue.sv",
+    "rtl/lfe_slice_list.sv",
+    "rtl/lfe_slice_order.sv",
+    "rtl/lfe_slice_plan.sv",
+    "rtl/lfe_slice_port.sv",
+    "rtl/lfe_slice_read.sv",
+    "rtl/lfe_slice_return.sv",
+    "rtl/lfe_slice_sweep.sv"
   ],
   "inc": [],
   "clocks": [
