@@ -421,23 +421,23 @@ module lfe_slice
 
   // O: return register
   lfe_slice_return u_return (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .load      (copy_valid),
-    .load_cell (copy_cell),
-    .load_link (group_link[copy_group]),
-    .load_mask (copy_mask),
-    .deq_new   (deq_p_new),
-    .deq_cell  (deq_p_cell),
-    .deq_mask  (deq_p_mask),
-    .ret_valid (ret_valid),
-    .ret_ready (ret_ready),
-    .ret_cell  (ret_cell),
-    .ret_link  (ret_link),
-    .ret_mask  (ret_mask),
-    .free      (o_free),
-    .busy      (o_busy)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .load        (copy_valid),
+    .load_cell   (copy_cell),
+    .load_link   (group_link[copy_group]),
+    .load_mask   (copy_mask),
+    .deq_accept  (deq_accept),
+    .deq_in_cell (deq_cell),
+    .deq_mask    (deq_p_mask),
+    .ret_valid   (ret_valid),
+    .ret_ready   (ret_ready),
+    .ret_cell    (ret_cell),
+    .ret_link    (ret_link),
+    .ret_mask    (ret_mask),
+    .free        (o_free),
+    .busy        (o_busy)
   );
 
   // status

@@ -59,24 +59,26 @@ module lfe_slice_list
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_here;
+    logic load;
     logic gclk;
     logic [CELL_W-1:0] cell_q;
     logic [NUM_DEST-1:0] mask_q;
 
     assign entry_same[i] = entry_valid[i] & (cell_q == l_cell);
     assign entry_hit[i] = deq_new & entry_valid[i] & (cell_q == deq_cell);
-    assign write_here = write & (tail == INDEX_W'(i));
+    // the tail takes every entering entry and only becomes valid if it is
+    // not empty, which keeps the emptiness test off the data path
+    assign load = l_valid & (tail == INDEX_W'(i));
 
     lfe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write_here | entry_hit[i]),
+      .enable      (load | entry_hit[i]),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      if (write_here) begin
+      if (load) begin
         cell_q <= l_cell;
         mask_q <= moved;
       end else begin

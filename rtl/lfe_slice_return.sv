@@ -10,8 +10,8 @@ module lfe_slice_return
   input  logic [LINK_W-1:0]   load_link,
   input  logic [NUM_DEST-1:0] load_mask,
 
-  input  logic                deq_new,
-  input  logic [CELL_W-1:0]   deq_cell,
+  input  logic                deq_accept,
+  input  logic [CELL_W-1:0]   deq_in_cell,
   input  logic [NUM_DEST-1:0] deq_mask,
 
   output logic                ret_valid,
@@ -25,21 +25,31 @@ module lfe_slice_return
 );
 
   logic held;
+  logic held_next;
   logic withdraw;
+  logic [CELL_W-1:0] cell_next;
+  logic [NUM_DEST-1:0] mask_next;
   logic o_gclk;
 
   // a copy of the cell of a dequeue in its L cycle is not offered, and
-  // loses the dequeue's destinations at the next edge
-  assign withdraw = deq_new & (deq_cell == ret_cell);
-  assign busy = held & |ret_mask;
+  // loses the dequeue's destinations at the next edge; both flags are
+  // registers so that ret_valid leaves a flop
   assign ret_valid = busy & ~withdraw;
   assign free = ~busy | (ret_ready & ~withdraw);
+
+  assign held_next = load | (held & ~free);
+  assign cell_next = load ? load_cell : ret_cell;
+  assign mask_next = load ? load_mask : (withdraw ? ret_mask & ~deq_mask : ret_mask);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
+      busy <= 1'b0;
+      withdraw <= 1'b0;
     end else begin
-      held <= load | (held & ~free);
+      held <= held_next;
+      busy <= held_next & |mask_next;
+      withdraw <= deq_accept & (deq_in_cell == cell_next);
     end
   end
 
@@ -51,12 +61,10 @@ module lfe_slice_return
   );
 
   always_ff @(posedge o_gclk) begin
+    ret_cell <= cell_next;
+    ret_mask <= mask_next;
     if (load) begin
-      ret_cell <= load_cell;
       ret_link <= load_link;
-      ret_mask <= load_mask;
-    end else begin
-      ret_mask <= ret_mask & ~deq_mask;
     end
   end
 
