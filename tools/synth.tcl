@@ -54,6 +54,10 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the estimate must not move the ports by
+# the depth of a clock tree. A latency of zero makes it time them from the register edge.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
@@ -62,5 +66,6 @@ write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 5 -group_path_count 5 > $out/paths.txt
+report_estimate -path_count 5 > $out/estimate.txt
 report_wns -max > $out/wns.txt
 write_register_record $out/registers.txt
