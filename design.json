@@ -84,6 +84,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lfe_model_pkg.sv",
   "macros": [
+    "lfe_slice",
+    "lfe_route_map",
     "fakeram_256x128",
     "fakeram7_128x64"
   ],
