@@ -37,7 +37,7 @@ module lfe_slice_list
   logic [DEPTH-1:0][NUM_DEST-1:0] entry_mask;
   logic [DEPTH-1:0] entry_same;
   logic [DEPTH-1:0] entry_hit;
-  logic [INDEX_W-1:0] head;
+  logic [DEPTH-1:0] head;
   logic [INDEX_W-1:0] tail;
   logic [NUM_GROUPS-1:0] head_taken;
 
@@ -105,10 +105,19 @@ module lfe_slice_list
   assign l_discard = l_valid & ~|moved;
 
   // head: lowest group not yet given
-  assign head_valid = entry_valid[head];
-  assign head_hit = entry_hit[head];
-  assign head_mask = entry_mask[head];
-  assign copy_cell = entry_cell[head];
+  // the head is one-hot, so that its select needs no decode
+  always_comb begin
+    head_valid = 1'b0;
+    head_hit = 1'b0;
+    head_mask = '0;
+    copy_cell = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_valid = head_valid | (head[i] & entry_valid[i]);
+      head_hit = head_hit | (head[i] & entry_hit[i]);
+      head_mask = head_mask | (entry_mask[i] & {NUM_DEST{head[i]}});
+      copy_cell = copy_cell | (entry_cell[i] & {CELL_W{head[i]}});
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -131,8 +140,10 @@ module lfe_slice_list
     end
   end
 
-  assign copy_mask = head_mask & first_mask & ~(deq_mask & {NUM_DEST{head_hit}});
-  assign take = head_valid & any & o_free;
+  // the head gives no copy in the L cycle of a dequeue of its cell, so that
+  // a copy is never empty when it is taken
+  assign copy_mask = head_mask & first_mask;
+  assign take = head_valid & any & o_free & ~head_hit;
   assign drop = head_valid & ~any;
   assign copy_valid = take;
   assign list_free = drop | (take & ~more);
@@ -141,14 +152,14 @@ module lfe_slice_list
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
-      head <= '0;
+      head <= DEPTH'(1);
       tail <= '0;
       head_taken <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (write && (tail == INDEX_W'(i))) begin
           entry_valid[i] <= 1'b1;
-        end else if (list_free && (head == INDEX_W'(i))) begin
+        end else if (list_free && head[i]) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -156,7 +167,7 @@ module lfe_slice_list
         tail <= (tail == INDEX_W'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
       if (list_free) begin
-        head <= (head == INDEX_W'(DEPTH - 1)) ? '0 : head + 1'b1;
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
         head_taken <= '0;
       end else if (take) begin
         head_taken <= head_taken | first;

@@ -28,18 +28,20 @@ module lfe_slice_return
   logic held_next;
   logic withdraw;
   logic [CELL_W-1:0] cell_next;
+  logic [NUM_DEST-1:0] mask_kept;
   logic [NUM_DEST-1:0] mask_next;
   logic o_gclk;
 
   // a copy of the cell of a dequeue in its L cycle is not offered, and
   // loses the dequeue's destinations at the next edge; both flags are
-  // registers so that ret_valid leaves a flop
+  // registers so that ret_valid leaves a flop, and a loaded copy is never empty
   assign ret_valid = busy & ~withdraw;
   assign free = ~busy | (ret_ready & ~withdraw);
 
   assign held_next = load | (held & ~free);
   assign cell_next = load ? load_cell : ret_cell;
-  assign mask_next = load ? load_mask : (withdraw ? ret_mask & ~deq_mask : ret_mask);
+  assign mask_kept = withdraw ? ret_mask & ~deq_mask : ret_mask;
+  assign mask_next = load ? load_mask : mask_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,7 +50,7 @@ module lfe_slice_return
       withdraw <= 1'b0;
     end else begin
       held <= held_next;
-      busy <= held_next & |mask_next;
+      busy <= load | (held & ~free & |mask_kept);
       withdraw <= deq_accept & (deq_in_cell == cell_next);
     end
   end

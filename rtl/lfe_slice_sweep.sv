@@ -68,6 +68,9 @@ module lfe_slice_sweep
   logic issue_sweep;
 
   logic [COUNT_W-1:0] used;
+  logic [COUNT_W-1:0] used_now;
+  logic [1:0] taken_q;
+  logic discard_q;
   logic [DEMAND_W-1:0] demand;
 
   logic [SLOTS:0][CELL_W-1:0] cand_cell;
@@ -134,7 +137,7 @@ module lfe_slice_sweep
   assign pointer_ready = running
                        & init_done
                        & ~cand_blocked[SLOTS]
-                       & (used < COUNT_W'(DEPTH))
+                       & (used_now < COUNT_W'(DEPTH))
                        & (demand < DEMAND_W'(SLOTS))
                        & ~arrival_wait;
   assign pointer_take = pointer_ready & ~slot_any;
@@ -148,7 +151,7 @@ module lfe_slice_sweep
   assign pointer_go = sweep_go & ~slot_any;
   assign slot_go = sweep_go & slot_any;
 
-  assign arrival_ok = (({1'b0, used} + (COUNT_W + 1)'(pointer_take)) < (COUNT_W + 1)'(DEPTH))
+  assign arrival_ok = (({1'b0, used_now} + (COUNT_W + 1)'(pointer_take)) < (COUNT_W + 1)'(DEPTH))
                     & (({1'b0, demand} + (DEMAND_W + 1)'(pointer_take)) < (DEMAND_W + 1)'(SLOTS));
 
   // stale reads return to a slot, one slot a cell
@@ -220,14 +223,20 @@ module lfe_slice_sweep
     end
   end
 
+  // credits taken are added and an empty entry at L returns its credit a
+  // cycle late, which keeps the issue and L paths off the counter
+  assign used_now = used + COUNT_W'(taken_q);
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      taken_q <= '0;
+      discard_q <= 1'b0;
       used <= '0;
     end else begin
-      used <= used
-            + COUNT_W'(pointer_go)
-            + COUNT_W'(arrival_grant)
-            - COUNT_W'(l_discard)
+      taken_q <= 2'(pointer_go) + 2'(arrival_grant);
+      discard_q <= l_discard;
+      used <= used_now
+            - COUNT_W'(discard_q)
             - COUNT_W'(stale_merge)
             - COUNT_W'(list_free);
     end
