@@ -117,11 +117,12 @@ An enqueue (cell, mask) or a dequeue (cell, mask) is transferred at a rising
 edge of ``clk`` at which its valid and ready are both high. Ready does not
 depend on valid in the same cycle. The engine acts only on transferred
 requests, so the QM may change or withdraw a request that has not been
-accepted. Each port takes at most one transfer a cycle. Ready is low during
-reset and initialisation, and while the port register holds a request that
-cannot proceed yet (its bank is busy, a write-back of its cell is in flight,
-or, for an enqueue, no list entry is free for a move on arrival). The enqueue
-port is also closed during the route phase of a plan (see Route port).
+accepted. Each port takes at most one transfer a cycle and holds up to two
+accepted requests that have not yet reached their bank. Ready is low during
+reset and initialisation, and while two requests wait in the port (their bank
+is busy, a write-back of their cell is in flight, or, for an enqueue, no list
+entry is free for a move on arrival). The enqueue port is also closed during
+the route phase of a plan (see Route port).
 
 An enqueue sets the residue of the cell to the mask. A dequeue clears the
 mask's destinations from the residue.

@@ -146,12 +146,18 @@ Banks and stages
 The 1,024 residues are held in four single-port 256 x 128 banks, interleaved
 by the low two bits of the cell index (bank ``cell[1:0]``, row ``cell[9:2]``).
 Each bank performs one operation a cycle: initialisation write, dequeue read,
-dequeue write-back, enqueue write or sweep read.
+dequeue write-back, enqueue write or sweep read. On a clash the write-back goes
+first, then the sweep, and an enqueue and a dequeue take turns.
+
+Each QM port has its P register and a hold register that takes the request in
+P when a new one arrives behind it. Ready therefore comes from registers only
+and falls when the hold register is occupied.
 
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
-P      QM port registers for enqueue and dequeue at the slice edge
+P      QM port registers at the slice edge, each port with a hold register
+       behind it
 B      per-bank arbiter, address and data registered at the bank pins
 R      sweep read data, selected 4:1 and registered with its cell index
 W      dequeue read data, selected 4:1 and registered, feeding the
