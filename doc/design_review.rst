@@ -50,8 +50,8 @@ model``.
      - Each swept entry becomes one list entry holding its whole moved mask,
        split by group at the head. Dequeues update every list entry of their
        cell, the entry entering L and the return register.
-     - slice pipeline model, ``deq_collide`` (dequeue between copies of an
-       eight-group entry)
+     - slice pipeline model, ``list_full`` (dequeues between the copies of
+       eight-group entries)
    * - O4
      - An enqueue classified against the sweep pointer on arrival can lose its
        bank slot to the sweep read of its own entry. The sweep reads zero, the
@@ -100,8 +100,8 @@ model``.
      - As O3, and the return register is under the dequeue update. The return
        port may lose destinations, or withdraw the copy, while ``ret_ready``
        is low.
-     - slice pipeline model, ``deq_collide`` (dequeue while a copy of its
-       cell waits on the return port)
+     - slice pipeline model, ``list_full``, ``deq_collide`` (dequeue while a
+       copy of its cell waits on the return port)
    * - L4
      - A link that is down when ``rst_n`` is released, or before software sets
        ENABLE, never gives an edge, so its cells are never moved.
@@ -124,8 +124,8 @@ model``.
      - As O3: the entry is in the list with its copies fixed 2 cycles after
        its read. The return port carries one copy a cycle, which no single
        port can beat.
-     - read-to-list latency assertion in every bench run, slice pipeline
-       model
+     - slice pipeline model, ``list_full`` (sixteen eight-group entries leave
+       at one copy a cycle)
    * - B2
      - The register-to-register budget of 860 ps leaves out clock derate and,
        across levels, skew. It is about 810 ps inside a partition and about
@@ -177,13 +177,15 @@ model``.
      - A dequeue waits for any accepted, unwritten enqueue of its cell. If that
        enqueue is moved on arrival, the dequeue's mask is removed from its
        moved mask.
-     - slice pipeline model, ``deq_collide``, random seeds 1 and 2
+     - slice pipeline model, ``deq_collide`` (same-cycle enqueue and dequeue
+       of one cell while its bank is busy), random seeds 1 and 2
    * - S3
      - The next plan's broadcast overwrites the group masks that list entries
        of the previous plan still need, so their copies go to the wrong links.
      - serious
      - A new plan is broadcast only when every slice reports ``drained``.
-     - ``multi_plan``, message model
+     - message model, ``multi_plan`` (two plans back to back behind stalled
+       returns)
    * - S4
      - A copy on the return port can be accepted in the cycle after a dequeue
        of one of its destinations was accepted, because the dequeue's update
@@ -191,11 +193,12 @@ model``.
      - serious
      - ``ret_valid`` is low in the dequeue's L cycle when the dequeue names
        the return register's cell.
-     - slice pipeline model, ``deq_collide``
+     - slice pipeline model, ``deq_collide`` (dequeue of the cell on the
+       return port, ready in the next cycle)
    * - S5
      - A plan with no alternates (every destination stranded) has no sweep to
        finish and no route beat to accept, so the sequencer waits forever.
      - serious
      - A plan with no groups updates the map and the stranded set, skips the
        sweep and the route phase, and completes.
-     - ``stranded``, ``multi_plan``
+     - ``stranded`` (a plan with no alternates), message model

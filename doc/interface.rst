@@ -213,6 +213,9 @@ while it does.
 5. Apply each route beat from its transfer on: every cell enqueued after that
    is sent to the beat's destinations over the beat's link.
 6. Stream the load of every link group (see Load stream).
+7. Take no copy of a cell (``ret_ready`` high while ``ret_cell`` names it) in a
+   cycle in which a dequeue of that cell is presented and not yet accepted.
+   The engine cannot remove destinations that it has not been told about.
 
 Between different cells the order of requests is free.
 
