@@ -441,6 +441,19 @@ Top chains     Count   Level                            Capacity (flops)
 The ``ref_clk`` chain holds the 192 capture registers and the valid flag.
 
 
+Model checking
+==============
+
+The messages between the top, the slices and the QM, and the slice pipeline
+cycle by cycle, are checked by two Murphi models at the smallest sizes at which
+requests collide (see Model checking). The pipeline model holds the rules of
+Slice above, including the stale-read window and the re-read slots, and takes
+as an assumption the QM's rule that no copy of a cell is taken while a dequeue
+of that cell is presented (Interface, QM obligations). A constant in each
+model breaks one rule at a time, so that the model can be seen to find the
+fault.
+
+
 Floorplan
 =========
 
