@@ -74,7 +74,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lfe_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {
