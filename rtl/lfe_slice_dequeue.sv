@@ -51,7 +51,7 @@ module lfe_slice_dequeue
     read_mask <= issue_mask;
   end
 
-  // read data arriving; this mask register feeds the write-back
+  // read data arriving
   lfe_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (read_valid),
@@ -64,7 +64,7 @@ module lfe_slice_dequeue
     deq_mask <= read_mask;
   end
 
-  // W register, already cleared
+  // W holds the residue less the dequeue's mask
   lfe_clock_gate u_w_gate (
     .clk         (clk),
     .enable      (data_valid),

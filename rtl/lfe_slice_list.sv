@@ -104,8 +104,7 @@ module lfe_slice_list
   assign write = l_valid & |moved;
   assign l_discard = l_valid & ~|moved;
 
-  // head: lowest group not yet given
-  // the head is one-hot, so that its select needs no decode
+  // head select, one-hot so that it needs no decode
   always_comb begin
     head_valid = 1'b0;
     head_hit = 1'b0;
@@ -119,6 +118,7 @@ module lfe_slice_list
     end
   end
 
+  // lowest group not yet given
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       present[g] = |(head_mask & group_mask[g]) & ~head_taken[g];

@@ -32,9 +32,9 @@ module lfe_slice_return
   logic [NUM_DEST-1:0] mask_next;
   logic o_gclk;
 
-  // a copy of the cell of a dequeue in its L cycle is not offered, and
-  // loses the dequeue's destinations at the next edge; both flags are
-  // registers so that ret_valid leaves a flop, and a loaded copy is never empty
+  // a copy of the cell of a dequeue in its L cycle is not offered and loses
+  // the dequeue's destinations at the next edge. Both flags are registers,
+  // so that ret_valid leaves a flop
   assign ret_valid = busy & ~withdraw;
   assign free = ~busy | (ret_ready & ~withdraw);
 

@@ -145,8 +145,8 @@ module lfe_slice_sweep
   assign sweep_req = slot_any | pointer_ready;
   assign sweep_cell = slot_any ? slot_cell[slot_pick] : pointer[CELL_W-1:0];
 
-  // a dequeue of the cell taken at the port in this cycle would make the read stale one
-  // edge too late for its list update, so the read is held back
+  // a dequeue of the cell taken at the port in this cycle would make the
+  // read stale after its list update, so the read waits
   assign sweep_go = sweep_req & ~(deq_accept & (deq_in_cell == sweep_cell));
   assign pointer_go = sweep_go & ~slot_any;
   assign slot_go = sweep_go & slot_any;
