@@ -291,15 +291,21 @@ Top and slice
    * - Signal
      - Dir (slice)
      - Meaning
+   * - ``plan_write``
+     - in, pulse
+     - write ``plan_write_link`` and ``plan_write_mask`` into the registers of group ``plan_write_group``
+   * - ``plan_write_group``
+     - in, 3
+     - group written by this beat
+   * - ``plan_write_link``
+     - in, 8
+     - link of the group
+   * - ``plan_write_mask``
+     - in, 128
+     - destinations of the group, disjoint from the other groups, all zero for an unused group, used groups packed from group 0
    * - ``plan_load``
      - in, pulse
-     - latch the plan, F = OR of the group masks, sweep all 1,024 entries and open the move window
-   * - ``plan_group_link``
-     - in, 64
-     - link of group g in bits 8g+7:8g, stable from ``plan_load`` until the next
-   * - ``plan_group_mask``
-     - in, 1024
-     - destinations of group g in bits 128g+127:128g, disjoint, all zero for an unused group, used groups packed from group 0
+     - F = OR of the group masks, sweep all 1,024 entries and open the move window
    * - ``route_hold``
      - in, level
      - close the enqueue port and classify the accepted enqueues
@@ -318,6 +324,11 @@ Top and slice
    * - ``drained``
      - out, level
      - no list, L or R entry, pending read or return copy of the plan remains, and the move window is closed
+
+The top sends a plan as eight beats, groups 0 to 7 in consecutive cycles, and
+then pulses ``plan_load`` at least 2 cycles after the last beat. The beats
+overwrite the groups of the previous plan, so the top sends them only while the
+slice is drained, and a beat at any other time is an error.
 
 
 Top and route map unit
@@ -345,12 +356,15 @@ Top and route map unit
    * - ``plan_replan``
      - in
      - add the stranded set to F
+   * - ``plan_beat``
+     - out, pulse
+     - one group of the plan
+   * - ``plan_beat_group``, ``plan_beat_link``, ``plan_beat_mask``
+     - out, 3, 8, 128
+     - the group, its link and its destinations, as at the slice
    * - ``plan_valid``
      - out, pulse
-     - plan complete and map rewritten
-   * - ``plan_group_link``, ``plan_group_mask``
-     - out
-     - the plan, as at the slice, valid from ``plan_valid`` until the next ``plan_start``
+     - plan complete and map rewritten, in the cycle after the eighth beat
    * - ``plan_more``
      - out
      - with ``plan_valid``: deferred destinations remain

@@ -79,10 +79,12 @@ A failover runs as follows.
    each destination in F, in index order, it picks the least-loaded live link
    that reaches it. It rewrites the map and returns the plan: up to eight
    groups, each an alternate link and the destinations moved to it.
-4. The top registers the plan and broadcasts it to the four slices
-   (``plan_load``). Every slice sweeps its 1,024 entries in parallel. For each
-   entry the moved set is residue & F, and the slice returns one copy per
-   group that the moved set touches (cell, alternate link, moved & group mask).
+4. The route map unit sends the plan one group a cycle. The top passes each
+   group on to the four slices, keeps a copy for the route port and then
+   starts the sweep (``plan_load``). Every slice sweeps its 1,024 entries in
+   parallel. For each entry the moved set is residue & F, and the slice
+   returns one copy per group that the moved set touches (cell, alternate
+   link, moved & group mask).
 5. When every slice has swept, the top closes the enqueue ports
    (``route_hold``), waits until the enqueues already accepted have been
    classified, and offers the plan to the QM on the route port, one beat per
@@ -307,14 +309,21 @@ The minimum over 192 candidates is taken in a tree of three pipeline stages
 reads it, and after the selection adds each group's destinations to its
 alternate's row by a read-modify-write. Destinations planned out of the stranded set leave it. Used groups are packed
 from group 0 upwards in order of first use, and group masks are disjoint.
-``plan_valid`` then rises with the plan and with ``plan_more`` when deferred
-destinations remain.
+
+The groups are final when the selection ends. The planner then sends them to
+the top as eight beats (``plan_beat``), groups 0 to 7 in consecutive cycles
+with an unused group's mask all zero, while the map rewrite goes on. An empty
+plan also sends eight beats. ``plan_valid`` rises in the cycle after the last
+beat, or after the rewrite if that ends later, with ``plan_more`` when deferred
+destinations remain. One beat a cycle keeps the plan bus to 140 wires, which
+the top can route across its channels (see Floorplan).
 
 For one failed link and one alternate, as in the failover measurement, the plan
 takes at most 160 cycles: a few for the map row, one for each of up to 128
 destinations, about 8 for the reachability read and the selection pipeline,
-and 4 for the map rewrite of one alternate (5 for each pair of alternates)
-(estimate, measured by the workload run).
+and 8 for the plan beats, which cover the map rewrite of one alternate (4
+cycles, 5 for each pair of alternates) (estimate, measured by the workload
+run).
 
 Table port
 ----------
@@ -350,8 +359,9 @@ link has come up since the last plan and the stranded set is not empty.
 
 1. Pulse ``plan_start`` with the pending set as ``plan_links``, and clear the
    pending set.
-2. Wait for ``plan_valid``. A plan with no groups is complete here.
-3. Register the plan and pulse ``plan_load`` to all slices.
+2. Pass the eight plan beats on to all slices and store them, then wait for
+   ``plan_valid``. A plan with no groups (group 0 empty) is complete here.
+3. Pulse ``plan_load`` to all slices.
 4. Wait until every slice reports ``sweep_done``, then raise ``route_hold``.
 5. Wait until every slice reports ``enq_quiet``, then offer one route beat per
    used group, in group order.
@@ -516,14 +526,14 @@ Every channel is 12 um wide, the specification's limit. The route port and the
 load stream (176 signals) enter on the south edge in the channel between slices
 1 and 2, which offers about 580 vertical tracks on M3 and M5. Over a partition
 the top routes only on M7, which is vertical, so every horizontal top wire runs
-in a channel or a band. The plan broadcast is the widest top bus. The top
-registers the plan once and each of its 1,088 bits fans out to the north edges
-of all four slices, so about 1,088 wires pass the route map unit horizontally.
-The channel above the slices offers about 770 horizontal tracks on M2, M4 and
-M6 and the 13 um north band about 830, so this is the most congested part of
-the top (estimate, to be measured at the first top placement). The longest
-plan wire, from the route map unit to the far corner of slice 0, is about 220
-um.
+in a channel or a band. The channel above the slices offers about 770
+horizontal tracks on M2, M4 and M6 and the 13 um north band about 830. A plan
+sent whole (eight links and eight masks, 1,088 bits) would not fit there, so
+it is sent one group a cycle. The top registers each beat once and its 140
+bits (pulse, group, link and mask) fan out to the north edges of all four
+slices, so about 140 plan wires pass the route map unit horizontally (estimate,
+to be measured at the first top placement). The longest plan wire, from the
+route map unit to the far corner of slice 0, is about 220 um.
 
 The clock enters at the south centre, runs up the middle channel and along the
 channel above the slices to each partition's clock pin, about 360 um to the

@@ -23,9 +23,11 @@ module lfe_route_map
   input  logic                              plan_start,
   input  logic [NUM_LINKS-1:0]              plan_links,
   input  logic                              plan_replan,
+  output logic                              plan_beat,
+  output logic [GROUP_W-1:0]                plan_beat_group,
+  output logic [LINK_W-1:0]                 plan_beat_link,
+  output logic [NUM_DEST-1:0]               plan_beat_mask,
   output logic                              plan_valid,
-  output logic [NUM_GROUPS*LINK_W-1:0]      plan_group_link,
-  output logic [NUM_GROUPS*NUM_DEST-1:0]    plan_group_mask,
   output logic                              plan_more,
   output logic [NUM_DEST-1:0]               stranded,
 
@@ -120,9 +122,11 @@ module lfe_route_map
     .chosen_reachable  (chosen_reachable),
     .chosen_link       (chosen_link),
     .select_busy       (select_busy),
+    .plan_beat         (plan_beat),
+    .plan_beat_group   (plan_beat_group),
+    .plan_beat_link    (plan_beat_link),
+    .plan_beat_mask    (plan_beat_mask),
     .plan_valid        (plan_valid),
-    .plan_group_link   (plan_group_link),
-    .plan_group_mask   (plan_group_mask),
     .plan_more         (plan_more),
     .stranded          (stranded)
   );

@@ -40,9 +40,11 @@ module lfe_route_map_planner
   input  logic                           select_busy,
 
   // plan
+  output logic                           plan_beat,
+  output logic [GROUP_W-1:0]             plan_beat_group,
+  output logic [LINK_W-1:0]              plan_beat_link,
+  output logic [NUM_DEST-1:0]            plan_beat_mask,
   output logic                           plan_valid,
-  output logic [NUM_GROUPS*LINK_W-1:0]   plan_group_link,
-  output logic [NUM_GROUPS*NUM_DEST-1:0] plan_group_mask,
   output logic                           plan_more,
   output logic [NUM_DEST-1:0]            stranded
 );
@@ -53,6 +55,7 @@ module lfe_route_map_planner
     MAP,
     ITER,
     REWRITE,
+    SEND,
     DONE
   } state_t;
 
@@ -71,6 +74,8 @@ module lfe_route_map_planner
   logic [NUM_GROUPS-1:0]     used_q;
   logic [1:0]                rewrite_pair_q;
   logic [2:0]                rewrite_step_q;
+  logic                      send_q;
+  logic [GROUP_W-1:0]        send_group_q;
   logic                      issue_valid_q;
   logic [6:0]                issue_dest_q;
   logic                      read_valid_q;
@@ -277,7 +282,7 @@ module lfe_route_map_planner
     end
   end
 
-  // groups, written in place as the plan outputs
+  // groups
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     logic                write;
     logic                gclk;
@@ -307,8 +312,6 @@ module lfe_route_map_planner
 
     assign group_link[g] = link_q;
     assign group_mask[g] = mask_q;
-    assign plan_group_link[LINK_W*g +: LINK_W] = link_q;
-    assign plan_group_mask[NUM_DEST*g +: NUM_DEST] = mask_q;
   end
 
   // map rewrite, groups in pairs: read, read, wait, write, write
@@ -345,6 +348,69 @@ module lfe_route_map_planner
   assign map_addr = (state_q == MAP) ? link_index : group_link[rewrite_group];
   assign map_wdata = (state_q == MAP) ? '0 : (map_rdata | group_mask[rewrite_group]);
 
+  // plan beats, every group in order, unused ones with an empty mask
+  // the groups are final when the iteration ends, so the beats run beside the map rewrite
+  logic send_first;
+  logic send_last;
+  logic beat_gclk;
+  logic plan_beat_q;
+  logic [GROUP_W-1:0] plan_beat_group_q;
+  logic [LINK_W-1:0] plan_beat_link_q;
+  logic [NUM_DEST-1:0] plan_beat_mask_q;
+
+  assign send_first = (state_q == ITER) && iter_done;
+  assign send_last = send_q && (send_group_q == GROUP_W'(NUM_GROUPS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_q <= 1'b0;
+    end else if (send_first) begin
+      send_q <= 1'b1;
+    end else if (send_last) begin
+      send_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!send_q) begin
+      send_group_q <= '0;
+    end else begin
+      send_group_q <= send_group_q + 1'b1;
+    end
+  end
+
+  lfe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (send_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (beat_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    if (!rst_n) begin
+      plan_beat_group_q <= '0;
+      plan_beat_link_q <= '0;
+      plan_beat_mask_q <= '0;
+    end else begin
+      plan_beat_group_q <= send_group_q;
+      plan_beat_link_q <= group_link[send_group_q];
+      plan_beat_mask_q <= group_mask[send_group_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_beat_q <= 1'b0;
+    end else begin
+      plan_beat_q <= send_q;
+    end
+  end
+
+  assign plan_beat = plan_beat_q;
+  assign plan_beat_group = plan_beat_group_q;
+  assign plan_beat_link = plan_beat_link_q;
+  assign plan_beat_mask = plan_beat_mask_q;
+
   // sequence
   always_comb begin
     state_d = state_q;
@@ -366,11 +432,16 @@ module lfe_route_map_planner
       end
       ITER: begin
         if (iter_done) begin
-          state_d = used_q[0] ? REWRITE : DONE;
+          state_d = used_q[0] ? REWRITE : SEND;
         end
       end
       REWRITE: begin
         if (pair_done && rewrite_last) begin
+          state_d = (send_q && !send_last) ? SEND : DONE;
+        end
+      end
+      SEND: begin
+        if (send_last) begin
           state_d = DONE;
         end
       end

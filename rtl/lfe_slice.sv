@@ -29,9 +29,11 @@ module lfe_slice
   output logic [NUM_DEST-1:0]               ret_mask,
 
   // plan from the top
+  input  logic                              plan_write,
+  input  logic [GROUP_W-1:0]                plan_write_group,
+  input  logic [LINK_W-1:0]                 plan_write_link,
+  input  logic [NUM_DEST-1:0]               plan_write_mask,
   input  logic                              plan_load,
-  input  logic [NUM_GROUPS*LINK_W-1:0]      plan_group_link,
-  input  logic [NUM_GROUPS*NUM_DEST-1:0]    plan_group_mask,
   input  logic                              route_hold,
   input  logic                              plan_close,
 
@@ -153,17 +155,19 @@ module lfe_slice
   assign scan_out = '0;
 
   lfe_slice_plan u_plan (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .plan_load       (plan_load),
-    .plan_close      (plan_close),
-    .plan_group_link (plan_group_link),
-    .plan_group_mask (plan_group_mask),
-    .group_link      (group_link),
-    .group_mask      (group_mask),
-    .moved_set       (moved_set),
-    .window_open     (window_open)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .plan_write       (plan_write),
+    .plan_write_group (plan_write_group),
+    .plan_write_link  (plan_write_link),
+    .plan_write_mask  (plan_write_mask),
+    .plan_load        (plan_load),
+    .plan_close       (plan_close),
+    .group_link       (group_link),
+    .group_mask       (group_mask),
+    .moved_set        (moved_set),
+    .window_open      (window_open)
   );
 
   // P: port registers
@@ -441,13 +445,24 @@ module lfe_slice
   );
 
   // status
+  logic plan_idle;
+
+  assign plan_idle = ~window_open & list_empty & sweep_idle & ~r_valid & ~o_busy;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       enq_quiet_q <= 1'b0;
       drained_q <= 1'b0;
     end else begin
       enq_quiet_q <= route_hold_q & ~enq_p_valid & ~enq_h_valid;
-      drained_q <= ~plan_load & ~window_open & list_empty & sweep_idle & ~r_valid & ~o_busy;
+      drained_q <= ~plan_load & plan_idle;
+    end
+  end
+
+  // the group registers are live until the slice has drained, so the top sends a plan only then
+  always_ff @(posedge clk) begin
+    if (!reset && plan_write) begin
+      assert (plan_idle && !plan_load);
     end
   end
 

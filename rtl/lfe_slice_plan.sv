@@ -5,10 +5,12 @@ module lfe_slice_plan
   input  logic                                 reset,
   input  logic                                 scan_en,
 
+  input  logic                                 plan_write,
+  input  logic [GROUP_W-1:0]                   plan_write_group,
+  input  logic [LINK_W-1:0]                    plan_write_link,
+  input  logic [NUM_DEST-1:0]                  plan_write_mask,
   input  logic                                 plan_load,
   input  logic                                 plan_close,
-  input  logic [NUM_GROUPS*LINK_W-1:0]         plan_group_link,
-  input  logic [NUM_GROUPS*NUM_DEST-1:0]       plan_group_mask,
 
   output logic [NUM_GROUPS-1:0][LINK_W-1:0]    group_link,
   output logic [NUM_GROUPS-1:0][NUM_DEST-1:0]  group_mask,
@@ -16,13 +18,36 @@ module lfe_slice_plan
   output logic                                 window_open
 );
 
+  // group registers, written one beat at a time
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+    logic                group_gclk;
+    logic [LINK_W-1:0]   link;
+    logic [NUM_DEST-1:0] mask;
+
+    lfe_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (plan_write && (plan_write_group == GROUP_W'(g))),
+      .test_enable (scan_en),
+      .gclk        (group_gclk)
+    );
+
+    always_ff @(posedge group_gclk) begin
+      link <= plan_write_link;
+      mask <= plan_write_mask;
+    end
+
+    assign group_link[g] = link;
+    assign group_mask[g] = mask;
+  end
+
+  // F from the group registers, which are settled by plan_load
   logic [NUM_DEST-1:0] group_union;
   logic plan_gclk;
 
   always_comb begin
     group_union = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_union = group_union | plan_group_mask[g*NUM_DEST +: NUM_DEST];
+      group_union = group_union | group_mask[g];
     end
   end
 
@@ -34,8 +59,6 @@ module lfe_slice_plan
   );
 
   always_ff @(posedge plan_gclk) begin
-    group_link <= plan_group_link;
-    group_mask <= plan_group_mask;
     moved_set <= group_union;
   end
 

@@ -19,15 +19,19 @@ module lfe_top_sequencer
   output logic                           plan_start,
   output logic [NUM_LINKS-1:0]           plan_links,
   output logic                           plan_replan,
+  input  logic                           plan_beat,
+  input  logic [GROUP_W-1:0]             plan_beat_group,
+  input  logic [LINK_W-1:0]              plan_beat_link,
+  input  logic [NUM_DEST-1:0]            plan_beat_mask,
   input  logic                           plan_valid,
   input  logic                           plan_more,
-  input  logic [NUM_GROUPS*LINK_W-1:0]   planned_link,
-  input  logic [NUM_GROUPS*NUM_DEST-1:0] planned_mask,
 
   // slices
+  output logic                           plan_write,
+  output logic [GROUP_W-1:0]             plan_write_group,
+  output logic [LINK_W-1:0]              plan_write_link,
+  output logic [NUM_DEST-1:0]            plan_write_mask,
   output logic                           plan_load,
-  output logic [NUM_GROUPS*LINK_W-1:0]   plan_group_link,
-  output logic [NUM_GROUPS*NUM_DEST-1:0] plan_group_mask,
   output logic                           route_hold,
   output logic                           plan_close,
   input  logic [NUM_SLICES-1:0]          init_done,
@@ -65,14 +69,13 @@ module lfe_top_sequencer
   logic [NUM_SLICES-1:0]   sweep_done_q;
   logic [NUM_SLICES-1:0]   enq_quiet_q;
   logic [NUM_SLICES-1:0]   drained_q;
-  logic                    load_plan;
   logic                    plan_empty;
   logic                    swept;
   logic                    quiet;
   logic                    idle_again;
   logic                    complete;
   logic                    completed;
-  logic [GROUP_W-1:0]      beat;
+  logic [GROUP_W-1:0]      route_beat;
   logic [NUM_GROUPS-1:1]   group_used;
   logic [NUM_GROUPS-1:0]   group_follows;
   logic                    route_accept;
@@ -80,7 +83,10 @@ module lfe_top_sequencer
   logic                    route_load;
   logic [GROUP_W-1:0]      route_group;
   logic                    links_clk;
+  logic                    write_clk;
   logic                    route_clk;
+  logic [LINK_W-1:0]       group_link [NUM_GROUPS];
+  logic [NUM_DEST-1:0]     group_mask [NUM_GROUPS];
 
   // partition status registers
   always_ff @(posedge clk) begin
@@ -109,8 +115,7 @@ module lfe_top_sequencer
   // step conditions
   assign settled = settle_count == 4'd0;
   assign start = state == IDLE && enable && init_done_all && (|pending || (replan_wanted && stranded_any) || more_wanted);
-  assign load_plan = state == BUILD && plan_valid_q;
-  assign plan_empty = ~|plan_group_mask[NUM_DEST-1:0];
+  assign plan_empty = ~|group_mask[0];
   assign swept = state == SWEEP && settled && &sweep_done_q;
   assign quiet = state == QUIET && settled && &enq_quiet_q;
   assign idle_again = state == DRAIN && settled && &drained_q;
@@ -119,9 +124,9 @@ module lfe_top_sequencer
   // used groups are packed from group 0, so the last beat is the one before the first unused group
   assign group_follows = {1'b0, group_used};
   assign route_accept = route_valid && route_ready;
-  assign last_beat = !group_follows[beat];
+  assign last_beat = !group_follows[route_beat];
   assign route_load = quiet || (state == ROUTE && route_accept && !last_beat);
-  assign route_group = state == ROUTE ? beat + 1'b1 : '0;
+  assign route_group = state == ROUTE ? route_beat + 1'b1 : '0;
 
   // sequence
   always_ff @(posedge clk) begin
@@ -135,7 +140,7 @@ module lfe_top_sequencer
       route_valid <= 1'b0;
       more_wanted <= 1'b0;
       settle_count <= '0;
-      beat <= '0;
+      route_beat <= '0;
     end else begin
       plan_start <= start;
       plan_load <= 1'b0;
@@ -176,7 +181,7 @@ module lfe_top_sequencer
         QUIET: begin
           if (quiet) begin
             route_valid <= 1'b1;
-            beat <= '0;
+            route_beat <= '0;
             state <= ROUTE;
           end
         end
@@ -188,7 +193,7 @@ module lfe_top_sequencer
             settle_count <= SETTLE_CYCLES;
             state <= DRAIN;
           end else if (route_accept) begin
-            beat <= beat + 1'b1;
+            route_beat <= route_beat + 1'b1;
           end
         end
         DRAIN: begin
@@ -228,31 +233,58 @@ module lfe_top_sequencer
     plan_links <= pending;
   end
 
-  // plan broadcast, one clock gate per group
+  // plan beats, passed on to the slices and kept for the route port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_write <= 1'b0;
+    end else begin
+      plan_write <= plan_beat;
+    end
+  end
+
+  lfe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (state == BUILD),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    plan_write_group <= plan_beat_group;
+    plan_write_link <= plan_beat_link;
+    plan_write_mask <= plan_beat_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && plan_beat) begin
+      assert (state == BUILD);
+    end
+  end
+
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     logic                group_clk;
     logic [LINK_W-1:0]   link;
     logic [NUM_DEST-1:0] mask;
 
-    lfe_clock_gate u_plan_gate (
+    lfe_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (load_plan),
+      .enable      (plan_write && (plan_write_group == GROUP_W'(g))),
       .test_enable (scan_en),
       .gclk        (group_clk)
     );
 
     always_ff @(posedge group_clk) begin
-      link <= planned_link[g*LINK_W +: LINK_W];
-      mask <= planned_mask[g*NUM_DEST +: NUM_DEST];
+      link <= plan_write_link;
+      mask <= plan_write_mask;
     end
 
-    assign plan_group_link[g*LINK_W +: LINK_W] = link;
-    assign plan_group_mask[g*NUM_DEST +: NUM_DEST] = mask;
+    assign group_link[g] = link;
+    assign group_mask[g] = mask;
   end
 
   for (genvar g = 1; g < NUM_GROUPS; g++) begin : g_used
     always_ff @(posedge clk) begin
-      group_used[g] <= |plan_group_mask[g*NUM_DEST +: NUM_DEST];
+      group_used[g] <= |group_mask[g];
     end
   end
 
@@ -265,8 +297,8 @@ module lfe_top_sequencer
   );
 
   always_ff @(posedge route_clk) begin
-    route_link <= plan_group_link[route_group*LINK_W +: LINK_W];
-    route_mask <= plan_group_mask[route_group*NUM_DEST +: NUM_DEST];
+    route_link <= group_link[route_group];
+    route_mask <= group_mask[route_group];
   end
 
 endmodule
