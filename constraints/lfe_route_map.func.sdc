@@ -30,7 +30,7 @@ set top_inputs [get_ports {rst_n load_valid load_group* load_bucket* link_up* pl
 set_input_delay {*}$fabric -max 450 $top_inputs
 set_input_delay {*}$fabric -min 0 $top_inputs
 
-set top_outputs [get_ports {plan_valid plan_group_link* plan_group_mask* plan_more stranded* tbl_done tbl_rdata*}]
+set top_outputs [get_ports {plan_valid plan_beat plan_beat_group* plan_beat_link* plan_beat_mask* plan_more stranded* tbl_done tbl_rdata*}]
 set_output_delay {*}$fabric -max 450 $top_outputs
 set_output_delay {*}$fabric -min 0 $top_outputs
 

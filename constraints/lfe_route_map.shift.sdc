@@ -27,6 +27,6 @@ set inputs [get_ports {rst_n scan_in* load_valid load_group* load_bucket* link_u
 set_input_delay {*}$fabric -max 2000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 
-set outputs [get_ports {scan_out* plan_valid plan_group_link* plan_group_mask* plan_more stranded* tbl_done tbl_rdata*}]
+set outputs [get_ports {scan_out* plan_valid plan_beat plan_beat_group* plan_beat_link* plan_beat_mask* plan_more stranded* tbl_done tbl_rdata*}]
 set_output_delay {*}$fabric -max 2000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs

@@ -35,7 +35,7 @@ set_output_delay {*}$fabric -max 420 $qm_outputs
 set_output_delay {*}$fabric -min 0 $qm_outputs
 
 # plan and status, registered at both ends
-set top_inputs [get_ports {rst_n plan_load plan_group_link* plan_group_mask* route_hold plan_close}]
+set top_inputs [get_ports {rst_n plan_load plan_write plan_write_group* plan_write_link* plan_write_mask* route_hold plan_close}]
 set_input_delay {*}$fabric -max 450 $top_inputs
 set_input_delay {*}$fabric -min 0 $top_inputs
 

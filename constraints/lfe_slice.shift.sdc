@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
 
 # every port at a fifth of the shift cycle
-set inputs [get_ports {rst_n scan_in* enq_valid enq_cell* enq_mask* deq_valid deq_cell* deq_mask* ret_ready plan_load plan_group_link* plan_group_mask* route_hold plan_close}]
+set inputs [get_ports {rst_n scan_in* enq_valid enq_cell* enq_mask* deq_valid deq_cell* deq_mask* ret_ready plan_load plan_write plan_write_group* plan_write_link* plan_write_mask* route_hold plan_close}]
 set_input_delay {*}$fabric -max 2000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 
