@@ -14,7 +14,7 @@ package lfe_pkg;
   localparam int BANK_ADDR_W = 8;
 
   // in-flight list entries, 8 to 24
-  localparam int INFLIGHT_DEPTH = 16;
+  localparam int INFLIGHT_DEPTH = 20;
 
   // plan
   localparam int NUM_GROUPS = 8;
