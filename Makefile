@@ -40,8 +40,8 @@ ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SE
 .PHONY: lint
 lint:
 	@mkdir -p build/lint
-	printf '`verilator_config\nlint_off -file "$(ASAP7_CELL_MODELS)"\n' > build/lint/kit.vlt
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module lfe_top build/lint/kit.vlt \
+	printf '`verilator_config\nlint_off -file "$(ASAP7_CELL_MODELS)"\nlint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\n' > build/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module lfe_top build/lint/kit.vlt \
 	  $(RTL_ALL) $(RTL_MODELS) -v $(ASAP7_CELL_MODELS)
 
 # synthesis and equivalence

@@ -10,7 +10,6 @@ package lfe_pkg;
   localparam int NUM_CELLS = 1024;
   localparam int CELL_W = 10;
   localparam int NUM_BANKS = 4;
-  localparam int BANK_DEPTH = 256;
   localparam int BANK_ADDR_W = 8;
 
   // in-flight list entries, 8 to 24

@@ -101,6 +101,10 @@ module lfe_top
 );
 
   logic                           fabric_rst_n;
+  logic [NUM_SLICES-1:0]          slice_enq_ready;
+  logic [NUM_SLICES-1:0]          slice_deq_ready;
+  logic [NUM_SLICES-1:0]          slice_ret_valid;
+  logic                           route_valid;
   logic                           ref_domain_rst_n;
   logic [NUM_LINKS-1:0]           link_down_q;
   logic                           capture_valid;
@@ -167,6 +171,22 @@ module lfe_top
     .rst_n_out (ref_domain_rst_n)
   );
 
+  // handshakes held off in reset
+  // the synchronizer asserts with rst_n but the partitions see it an edge later, so the handshakes are gated here
+  assign qm0_enq_ready = slice_enq_ready[0] & fabric_rst_n;
+  assign qm1_enq_ready = slice_enq_ready[1] & fabric_rst_n;
+  assign qm2_enq_ready = slice_enq_ready[2] & fabric_rst_n;
+  assign qm3_enq_ready = slice_enq_ready[3] & fabric_rst_n;
+  assign qm0_deq_ready = slice_deq_ready[0] & fabric_rst_n;
+  assign qm1_deq_ready = slice_deq_ready[1] & fabric_rst_n;
+  assign qm2_deq_ready = slice_deq_ready[2] & fabric_rst_n;
+  assign qm3_deq_ready = slice_deq_ready[3] & fabric_rst_n;
+  assign qm0_ret_valid = slice_ret_valid[0] & fabric_rst_n;
+  assign qm1_ret_valid = slice_ret_valid[1] & fabric_rst_n;
+  assign qm2_ret_valid = slice_ret_valid[2] & fabric_rst_n;
+  assign qm3_ret_valid = slice_ret_valid[3] & fabric_rst_n;
+  assign qm_route_valid = route_valid & fabric_rst_n;
+
   // link-down path
   lfe_top_link_capture u_link_capture (
     .ref_clk       (ref_clk),
@@ -223,7 +243,7 @@ module lfe_top
     .sweep_done       (sweep_done),
     .enq_quiet        (enq_quiet),
     .drained          (drained),
-    .route_valid      (qm_route_valid),
+    .route_valid      (route_valid),
     .route_ready      (qm_route_ready),
     .route_link       (qm_route_link),
     .route_mask       (qm_route_mask)
@@ -321,14 +341,14 @@ module lfe_top
     .scan_in          (scan_in[11:0]),
     .scan_out         (scan_out[11:0]),
     .enq_valid        (qm0_enq_valid),
-    .enq_ready        (qm0_enq_ready),
+    .enq_ready        (slice_enq_ready[0]),
     .enq_cell         (qm0_enq_cell),
     .enq_mask         (qm0_enq_mask),
     .deq_valid        (qm0_deq_valid),
-    .deq_ready        (qm0_deq_ready),
+    .deq_ready        (slice_deq_ready[0]),
     .deq_cell         (qm0_deq_cell),
     .deq_mask         (qm0_deq_mask),
-    .ret_valid        (qm0_ret_valid),
+    .ret_valid        (slice_ret_valid[0]),
     .ret_ready        (qm0_ret_ready),
     .ret_cell         (qm0_ret_cell),
     .ret_link         (qm0_ret_link),
@@ -353,14 +373,14 @@ module lfe_top
     .scan_in          (scan_in[23:12]),
     .scan_out         (scan_out[23:12]),
     .enq_valid        (qm1_enq_valid),
-    .enq_ready        (qm1_enq_ready),
+    .enq_ready        (slice_enq_ready[1]),
     .enq_cell         (qm1_enq_cell),
     .enq_mask         (qm1_enq_mask),
     .deq_valid        (qm1_deq_valid),
-    .deq_ready        (qm1_deq_ready),
+    .deq_ready        (slice_deq_ready[1]),
     .deq_cell         (qm1_deq_cell),
     .deq_mask         (qm1_deq_mask),
-    .ret_valid        (qm1_ret_valid),
+    .ret_valid        (slice_ret_valid[1]),
     .ret_ready        (qm1_ret_ready),
     .ret_cell         (qm1_ret_cell),
     .ret_link         (qm1_ret_link),
@@ -385,14 +405,14 @@ module lfe_top
     .scan_in          (scan_in[35:24]),
     .scan_out         (scan_out[35:24]),
     .enq_valid        (qm2_enq_valid),
-    .enq_ready        (qm2_enq_ready),
+    .enq_ready        (slice_enq_ready[2]),
     .enq_cell         (qm2_enq_cell),
     .enq_mask         (qm2_enq_mask),
     .deq_valid        (qm2_deq_valid),
-    .deq_ready        (qm2_deq_ready),
+    .deq_ready        (slice_deq_ready[2]),
     .deq_cell         (qm2_deq_cell),
     .deq_mask         (qm2_deq_mask),
-    .ret_valid        (qm2_ret_valid),
+    .ret_valid        (slice_ret_valid[2]),
     .ret_ready        (qm2_ret_ready),
     .ret_cell         (qm2_ret_cell),
     .ret_link         (qm2_ret_link),
@@ -417,14 +437,14 @@ module lfe_top
     .scan_in          (scan_in[47:36]),
     .scan_out         (scan_out[47:36]),
     .enq_valid        (qm3_enq_valid),
-    .enq_ready        (qm3_enq_ready),
+    .enq_ready        (slice_enq_ready[3]),
     .enq_cell         (qm3_enq_cell),
     .enq_mask         (qm3_enq_mask),
     .deq_valid        (qm3_deq_valid),
-    .deq_ready        (qm3_deq_ready),
+    .deq_ready        (slice_deq_ready[3]),
     .deq_cell         (qm3_deq_cell),
     .deq_mask         (qm3_deq_mask),
-    .ret_valid        (qm3_ret_valid),
+    .ret_valid        (slice_ret_valid[3]),
     .ret_ready        (qm3_ret_ready),
     .ret_cell         (qm3_ret_cell),
     .ret_link         (qm3_ret_link),
