@@ -1,0 +1,43 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+SYNTH_ROOT ?= $(PROJECT_DIR)/build/synth
+export FLOW_DIR
+
+export PLATFORM = asap7
+export NUM_CORES = 6
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = RVT LVT SLVT
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(SYNTH_ROOT)/$(DESIGN_NAME)/$(DESIGN_NAME).v
+export SDC_FILE = $(SYNTH_ROOT)/$(DESIGN_NAME)/$(DESIGN_NAME).sdc
+
+# floorplan
+include $(FLOW_BUILD)/$(DESIGN_NAME)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL ?= $(FLOW_DIR)/scripts/partition_pdn.tcl
+export SKIP_REPAIR_TIE_FANOUT = 0
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/eco_room.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.010
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4

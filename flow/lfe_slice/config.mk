@@ -1,0 +1,19 @@
+export DESIGN_NAME = lfe_slice
+export DESIGN_NICKNAME = lfe_slice
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 50
+export SCAN_CHAINS = clk:0-11
+export ECO_ROOM_CELLS = *r_mask* *deq_mask* *w_mask*
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing
+export MAX_ROUTING_LAYER = M6

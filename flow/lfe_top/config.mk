@@ -1,0 +1,20 @@
+export DESIGN_NAME = lfe_top
+export DESIGN_NICKNAME = lfe_top
+
+PARTITION_VIEWS = $(FLOW_BUILD)/views
+MACRO_LEFS = $(PARTITION_VIEWS)/lfe_slice.lef $(PARTITION_VIEWS)/lfe_route_map.lef
+MACRO_SLOW_LIBS = $(PARTITION_VIEWS)/lfe_slice_slow.lib $(PARTITION_VIEWS)/lfe_route_map_slow.lib
+MACRO_FAST_LIBS = $(PARTITION_VIEWS)/lfe_slice_fast.lib $(PARTITION_VIEWS)/lfe_route_map_fast.lib
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# floorplan
+export PDN_TCL = $(FLOW_DIR)/lfe_top/pdn.tcl
+export SCAN_CHAINS = clk:56-62 ref_clk:63
+export SCAN_SYNC_FIRST_STAGES = *sync*stage?0?*
+
+# placement
+export PLACE_DENSITY = 0.50
+
+# routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,152 @@
+# the flow sources this inside a procedure
+global block dbu sync_first
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# the port that clocks a pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc bterm_side {bterm} {
+  global block
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set distances [list \
+    north [expr {[$die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$die yMin]}] \
+    east [expr {[$die xMax] - [$box xMax]}] west [expr {[$box xMin] - [$die xMin]}]]
+  set side north
+  foreach {name distance} $distances {
+    if {$distance < [dict get $distances $side]} {
+      set side $name
+    }
+  }
+  return $side
+}
+
+# flops of each clock domain, with their places
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  dict lappend flops $domain [list $inst [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+set sync_first {}
+if {[info exists ::env(SCAN_SYNC_FIRST_STAGES)]} {
+  set sync_first $::env(SCAN_SYNC_FIRST_STAGES)
+}
+proc is_sync_first {inst} {
+  global sync_first
+  foreach pattern $sync_first {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc connect_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Chains are cut into strips at right angles to the edge that holds their ports, in port
+# order. Each chain runs away from the edge in one half of its strip and back in the other.
+# SDFH has only QN, so every stage inverts the shifted bit.
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] domain range
+  lassign [split $range -] first last
+  set count [expr {$last - $first + 1}]
+  if {![dict exists $flops $domain]} {
+    error "scan: no flops clocked by $domain"
+  }
+  set members [dict get $flops $domain]
+  dict unset flops $domain
+  set side [bterm_side [$block findBTerm "scan_in\[$first\]"]]
+  if {$side in {north south}} {
+    set along 1
+    set across 2
+  } else {
+    set along 2
+    set across 1
+  }
+  set members [lsort -real -index $along $members]
+  set per_chain [expr {int(ceil([llength $members] / double($count)))}]
+  if {$per_chain > 700} {
+    error "scan: $per_chain flops a chain in $domain, over 700"
+  }
+  set away [expr {$side in {south west} ? "-increasing" : "-decreasing"}]
+  set back [expr {$side in {south west} ? "-decreasing" : "-increasing"}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $members [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat \
+      [lsort -real $away -index $across [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -real $back -index $across [lrange $strip $half end]]]
+    set order [lmap member $order {lindex $member 0}]
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [is_sync_first [lindex $order $end]]} {
+      incr end -1
+    }
+    if {$end != [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [lindex $order $end]]
+    }
+
+    set index [expr {$first + $chain}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $order {
+      connect_input [$inst findITerm SI] $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getId]"]
+        $output connect $net
+      }
+    }
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+      $scan_out disconnect
+    }
+    $scan_out connect $net
+    puts "scan: chain $index in $domain, [llength $order] flops"
+  }
+}
+
+dict for {domain members} $flops {
+  error "scan: [llength $members] flops clocked by '$domain' are on no chain"
+}

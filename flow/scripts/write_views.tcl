@@ -1,0 +1,27 @@
+read_db $::env(ODB)
+set platform $::env(PLATFORM_DIR)
+set corner [dict get {slow SS fast FF} $::env(CORNER)]
+foreach vt {RVT LVT SLVT} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2201*.lib* \
+                     $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_211120.lib.gz] {
+    read_liberty $file
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fake* $master] && ![info exists memories($master)]} {
+    set memories($master) 1
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+}
+
+# no driving cell in this SDC, or every arc would carry the port's driver
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set name $::env(LEVEL)
+write_timing_model -library_name ${name}_$::env(CORNER) $::env(VIEWS)/${name}_$::env(CORNER).lib
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$name.lef
+}
