@@ -65,15 +65,76 @@ gpl-slice gpl-route-map gpl-top:
 %/3_place.def: %/3_place.odb
 	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl
 
+%/3_3_place_gp.def: %/3_3_place_gp.odb
+	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl
+
 # partition views for the top, one corner a session
 VIEWS = $(FLOW_BUILD)/views
 .PHONY: views
 views: $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
 
-$(VIEWS)/%.lef: $(FLOW_BUILD)/%/results/asap7/%/base/3_place.odb
+define views_rule
+$(VIEWS)/$(1).lef: $(call results,$(1))/3_place.odb
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(dir $<)1_2_yosys.sdc > $(VIEWS)/$*.sdc
+	grep -v set_driving_cell $(call results,$(1))/1_2_yosys.sdc > $(VIEWS)/$(1).sdc
 	for corner in slow fast; do \
-		LEVEL=$* CORNER=$$corner ODB=$< SDC=$(VIEWS)/$*.sdc VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_views.tcl || exit 1; \
+		LFE_SDC_VIEW=1 LEVEL=$(1) CORNER=$$$$corner ODB=$$< SDC=$(VIEWS)/$(1).sdc VIEWS=$(VIEWS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_views.tcl || exit 1; \
 	done
+endef
+$(foreach level,lfe_slice lfe_route_map,$(eval $(call views_rule,$(level))))
+
+# timing at placement
+.PHONY: place-timing
+place-timing:
+	for level in lfe_slice lfe_route_map lfe_top; do \
+		$(call orfs,$$level) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+			> /dev/null || exit 1; \
+		echo "$$level: $$(head -2 $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/place_timing.rpt | tr '\n' ' ')"; \
+	done
+
+# pictures of the placed levels
+IMAGES = $(PROJECT_DIR)/doc/images
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+PICTURE_LEFS_lfe_slice = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PICTURE_LEFS_lfe_route_map = $(PICTURE_LEFS_lfe_slice) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+PICTURE_LEFS_lfe_top = $(TECH_LEF) $(CELL_LEFS) $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
+PICTURE_RESOLUTION_lfe_slice = 0.3
+PICTURE_RESOLUTION_lfe_route_map = 0.2
+PICTURE_RESOLUTION_lfe_top = 0.6
+
+.PHONY: picture
+picture: $(foreach level,lfe_slice lfe_route_map lfe_top,$(IMAGES)/$(level)_placed.png)
+
+define picture_rule
+$(IMAGES)/$(1)_placed.png: $(call results,$(1))/3_place.def
+	mkdir -p $(IMAGES)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $$< > $(FLOW_BUILD)/$(1)/picture.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS_$(1))" DEF=$(FLOW_BUILD)/$(1)/picture.def PNG=$$@ \
+		RESOLUTION=$(PICTURE_RESOLUTION_$(1)) openroad -no_init -exit $(FLOW_MK_DIR)/scripts/picture.tcl
+endef
+$(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call picture_rule,$(level))))
+
+# floorplan and scan targets on the placed levels
+CHECK_LEFS_lfe_slice = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_LEFS_lfe_route_map = $(CHECK_LEFS_lfe_slice) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CHECK_LEFS_lfe_top = $(CELL_LEFS) $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
+check_floorplan = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) \
+	--def $(call results,$(1))/3_place.def --netlist $(call results,$(1))/1_2_yosys.v \
+	--settings $(FLOW_BUILD)/$(1)/variables.txt --lef $(CHECK_LEFS_$(1))
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-bad
+check-floorplan:
+	$(call check_floorplan,lfe_slice)
+	$(call check_floorplan,lfe_route_map)
+	$(call check_floorplan,lfe_top)
+
+check-floorplan-slice:
+	$(call check_floorplan,lfe_slice)
+
+# the check must fail on a floorplan with faults of every kind
+BAD_FLOORPLAN = $(PROJECT_DIR)/tests/cases/floorplan_bad
+check-floorplan-bad:
+	! $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level lfe_slice --def $(BAD_FLOORPLAN)/lfe_slice.def \
+		--netlist $(BAD_FLOORPLAN)/lfe_slice.v --settings $(BAD_FLOORPLAN)/settings.txt \
+		--lef $(CHECK_LEFS_lfe_slice)

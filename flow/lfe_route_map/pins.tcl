@@ -10,12 +10,11 @@ place_pin_at clk M5 south $centre
 place_pin_row [bus_pins rst_n load_valid load_group load_bucket] M5 south [expr {$centre - 4.0}] [expr {$centre + 4.0}]
 
 # plan results south, toward the slices
-set masks [bus_pins plan_group_mask]
-set links [bus_pins plan_group_link]
-place_pin_row [concat [bus_pins stranded] plan_valid plan_more [lrange $links 0 31] [lrange $masks 0 511]] \
+set masks [bus_pins plan_beat_mask]
+place_pin_row [concat [bus_pins stranded plan_valid plan_more plan_beat plan_beat_group plan_beat_link] \
+                      [lrange $masks 0 63]] \
   M5 south 1.0 [expr {$centre - 4.0}]
-place_pin_row [concat [lrange $links 32 63] [lrange $masks 512 1023]] \
-  M5 south [expr {$centre + 4.0}] [expr {$width - 1.0}]
+place_pin_row [lrange $masks 64 127] M5 south [expr {$centre + 4.0}] [expr {$width - 1.0}]
 
 # link state and plan request north, under the top's capture and sequencer
 place_pin_row [bus_pins plan_start plan_replan plan_links link_up] M5 north 1.0 [expr {$width - 1.0}]

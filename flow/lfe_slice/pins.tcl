@@ -30,9 +30,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # plan in, status out
-set masks [bus_pins plan_group_mask]
-set links [bus_pins plan_group_link]
-place_pin_row [concat [lrange $masks 0 511] [lrange $links 0 31] plan_load route_hold plan_close] \
+set masks [bus_pins plan_write_mask]
+place_pin_row [concat [lrange $masks 0 63] [bus_pins plan_write_link plan_write_group plan_write] \
+                      plan_load route_hold plan_close] \
   M5 north 1.0 [expr {$centre - 0.3}]
-place_pin_row [concat init_done sweep_done enq_quiet drained [lrange $links 32 63] [lrange $masks 512 1023]] \
+place_pin_row [concat init_done sweep_done enq_quiet drained [lrange $masks 64 127]] \
   M5 north [expr {$centre + 0.3}] [expr {$width - 1.0}]

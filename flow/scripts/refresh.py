@@ -48,6 +48,7 @@ STEP_VARIABLES = {
 CHECK_ONLY = {"CORE_UTILIZATION_TARGET"}
 
 # variables that name no input of a step
+IGNORED_PREFIXES = ("RESULTS_",)
 IGNORED = {"NUM_CORES", "FLOW_VARIABLES", "RESULTS_ODB", "MAKECMDGOALS", "COMMAND_LINE_ARGS", "SUB_MAKE",
            "UNSET_AND_MAKE", "UNSET_VARIABLES_NAMES", "UNSET_VARS", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR"}
 
@@ -116,7 +117,7 @@ def main():
     inputs["1_synth"].append("netlist=" + hashlib.sha256((results / "1_2_yosys.v").read_bytes()).hexdigest())
     inputs["1_synth"].append("sdc=" + hashlib.sha256((results / "1_2_yosys.sdc").read_bytes()).hexdigest())
     for name, value in sorted(values.items()):
-        if name in IGNORED or name in CHECK_ONLY:
+        if name in IGNORED or name in CHECK_ONLY or name.startswith(IGNORED_PREFIXES):
             continue
         if name in STEP_VARIABLES:
             steps = [STEP_VARIABLES[name]]

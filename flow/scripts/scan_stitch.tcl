@@ -85,6 +85,9 @@ proc connect_input {iterm net} {
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] domain range
   lassign [split $range -] first last
+  if {$last eq ""} {
+    set last $first
+  }
   set count [expr {$last - $first + 1}]
   if {![dict exists $flops $domain]} {
     error "scan: no flops clocked by $domain"
