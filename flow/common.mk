@@ -18,7 +18,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(SYNTH_ROOT)/$(DESIGN_NAME)/$(DESIGN_NAME).v
-export SDC_FILE = $(SYNTH_ROOT)/$(DESIGN_NAME)/$(DESIGN_NAME).sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).func.sdc
 
 # floorplan
 include $(FLOW_BUILD)/$(DESIGN_NAME)/outline.mk

@@ -315,32 +315,48 @@ class Checker:
                 net = net_of.get((source[0], following))
             return None
 
+        def next_stage(net, end, depth=0):
+            """The scan input or the chain's output that a net reaches through buffers."""
+            members = self.design.nets.get(net, [])
+            if ("PIN", end) in members:
+                return ("end", None)
+            for instance, pin in members:
+                if instance != "PIN" and pin == "SI" and self.design.components[instance][0].startswith("SDF"):
+                    return ("flop", instance)
+            if depth < 24:
+                for instance, pin in members:
+                    if instance != "PIN" and pin == "A" and self.design.components[instance][0].startswith(("BUF", "INV", "HB")):
+                        found = next_stage(net_of.get((instance, "Y")), end, depth + 1)
+                        if found:
+                            return found
+            return None
+
         for index, domain in sorted(chains.items()):
             net = net_of.get(("PIN", f"scan_in[{index}]"))
+            end = f"scan_out[{index}]"
             length = 0
             domains = set()
             seen = set()
-            while net is not None and net not in seen:
-                seen.add(net)
-                members = self.design.nets[net]
-                if ("PIN", f"scan_out[{index}]") in members:
+            last = None
+            reached = False
+            while net is not None:
+                found = next_stage(net, end)
+                if found is None or found[1] in seen:
                     break
-                step = None
-                for instance, pin in members:
-                    if instance == "PIN":
-                        continue
-                    master = self.design.components[instance][0]
-                    if pin == "SI" and master.startswith("SDF"):
-                        length += 1
-                        domains.add(clock_port(instance))
-                        step = net_of.get((instance, "QN"))
-                        break
-                    if master.startswith(("BUF", "INV", "HB")) and pin == "A":
-                        step = net_of.get((instance, "Y"))
-                net = step
-            else:
+                if found[0] == "end":
+                    reached = True
+                    break
+                seen.add(found[1])
+                last = found[1]
+                length += 1
+                domains.add(clock_port(found[1]))
+                net = net_of.get((found[1], "QN"))
+            if not reached:
                 self.fail(f"chain {index} does not reach scan_out[{index}]")
                 continue
+            sync_first = self.settings.get("SCAN_SYNC_FIRST_STAGES", "").split()
+            if last and any(fnmatch.fnmatchcase(last.replace("\\", ""), pattern) for pattern in sync_first):
+                self.fail(f"chain {index} ends on {last}, the first stage of a synchronizer")
             print(f"chain {index}: {length} flops, clocked by {' '.join(sorted(str(item) for item in domains))}")
             if length == 0 or length > CHAIN_LIMIT:
                 self.fail(f"chain {index} holds {length} flops, wanted 1 to {CHAIN_LIMIT}")

@@ -21,5 +21,7 @@ proc map_origin {} {
   global slice_height channel strip map_width layout_dbu
   set die [[ord::get_db_block] getDieArea]
   set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $layout_dbu}]
-  return [list [expr {round(($centre - $map_width / 2.0) / 0.432) * 0.432}] [expr {$strip + $slice_height + $channel}]]
+  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / $layout_dbu}]
+  set y [expr {floor(($strip + $slice_height + $channel) / $pitch) * $pitch}]
+  return [list [expr {round(($centre - $map_width / 2.0) / 0.432) * 0.432}] $y]
 }

@@ -8,3 +8,8 @@ report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $report
 report_checks -corner slow -path_delay max -fields {slew cap fanout} >> $report
+
+# the tool's own triage, where it has one
+if {[info exists ::env(TIMING_TRIAGE_TCL)]} {
+  source $::env(TIMING_TRIAGE_TCL)
+}
