@@ -1,0 +1,46 @@
+MODEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))murphi
+MODEL_BUILD ?= build/murphi
+MODEL_TIMEOUT ?= 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_CFLAGS := -O2 -mcx16 -pthread
+
+# run name, model file, constant overrides (comma separated) and the expected result
+MODEL_RUNS := \
+  messages:lfe_messages::pass \
+  pipeline_base:lfe_slice_pipeline::pass \
+  pipeline_eco:lfe_slice_pipeline:ECO=true:pass \
+  pipeline_progress:lfe_slice_pipeline:PROGRESS=true,ENQUEUES=1:pass \
+  messages_no_route_hold:lfe_messages:MUTANT=2:fail \
+  pipeline_no_enqueue_wait:lfe_slice_pipeline:MUTANT=3:fail
+
+.PHONY: model
+model:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	for run in $(MODEL_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; \
+	  file=$${rest%%:*}; rest=$${rest#*:}; \
+	  override=$${rest%%:*}; expect=$${rest#*:}; \
+	  source=$(MODEL_BUILD)/$$name.m; \
+	  cp $(MODEL_DIR)/$$file.m $$source; \
+	  for setting in $$(echo $$override | tr , ' '); do \
+	    constant=$${setting%%=*}; value=$${setting#*=}; \
+	    sed -i "s/^  $$constant: [a-z0-9]*;/  $$constant: $$value;/" $$source; \
+	    grep -q "^  $$constant: $$value;" $$source || { echo "model: $$name: cannot set $$setting"; exit 1; }; \
+	  done; \
+	  $(RUMUR) --quiet --threads 2 --deadlock-detection off --output $(MODEL_BUILD)/$$name.c $$source || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c || exit 1; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log | tail -1); \
+	  if [ $$code -eq 124 ]; then result=timeout; \
+	  elif [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then result=pass; \
+	  elif grep -q 'error(s) found' $(MODEL_BUILD)/$$name.log; then result=fail; \
+	  else result=crash; fi; \
+	  echo "model: $$name: $$result ($$states, $$seconds s), expected $$expect"; \
+	  if [ "$$result" != "$$expect" ]; then status=1; fi; \
+	done; \
+	exit $$status
