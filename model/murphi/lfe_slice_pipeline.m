@@ -30,7 +30,8 @@ type
   init_t: 0..DEPTH;
   plan_count_t: 0..PLANS;
 
-  -- choices: 0 presents nothing new, an enqueue k > 0 presents cell k-1 with every destination, a dequeue k > 0 presents cell (k-1)/2 and destination (k-1)%2
+  -- 0 presents nothing new, an enqueue k presents cell k-1 with every destination,
+  -- a dequeue k presents cell (k-1)/2 with destination (k-1)%2
   enq_choice_t: 0..CELLS;
   deq_choice_t: 0..CELLS*2;
 

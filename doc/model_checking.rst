@@ -1,0 +1,416 @@
+==============
+Model checking
+==============
+
+The failover protocol and the slice pipeline that carries it were model-checked
+before the slice RTL was written. Two Murphi models are checked with rumur. The
+message model follows every transfer between the queue manager (QM), one slice
+and the top, with each step atomic. The pipeline model follows one slice cycle
+by cycle, with every table that the pipeline reads and writes. Both are run at
+the smallest size at which requests meet on one cell, one bank, one list entry
+or one link. The rules that the models added, listed under Findings and
+Decisions, are part of the specification.
+
+
+Running the models
+==================
+
+``make model`` runs every configuration below and fails when a model that must
+pass finds an error, when a broken configuration passes, when a run exceeds
+300 seconds, or when rumur is missing (Debian package ``rumur``). It is not
+part of CI. The generated C is compiled with ``cc -O2 -mcx16 -pthread`` and
+each verifier runs on two threads. Output goes to ``build/murphi/``, one log
+per configuration with the counterexample trace of a failing run.
+
+Configurations are selected by constants at the head of each model, which
+``make model`` rewrites in a copy: ``ECO`` (base design or ECO revision),
+``MUTANT`` (0 for the specified design, any other value breaks exactly one
+rule), ``PROGRESS`` and ``ENQUEUES`` in the pipeline model.
+
+.. list-table:: Last run of ``make model`` (3 min 35 s in all)
+   :header-rows: 1
+
+   * - Configuration
+     - Expected
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - message model
+     - pass
+     - pass
+     - 124,022
+     - 386,074
+     - 2 s
+   * - pipeline, base design
+     - pass
+     - pass
+     - 1,124,216
+     - 10,254,595
+     - 81 s
+   * - pipeline, ECO revision
+     - pass
+     - pass
+     - 1,014,638
+     - 9,434,767
+     - 81 s
+   * - pipeline, progress (one enqueue)
+     - pass
+     - pass
+     - 12,209
+     - 107,968
+     - 4 s
+   * - message model without route_hold (``MUTANT=2``)
+     - fail
+     - fail
+     - 5,273
+     - 12,980
+     - 0 s
+   * - pipeline without the dequeue-behind-enqueue wait (``MUTANT=3``)
+     - fail
+     - fail
+     - 4,228
+     - 18,126
+     - 0 s
+
+State counts of a run on two threads vary by a few percent between runs,
+because the threads share the search.
+
+
+Message model
+=============
+
+The message model contains two cells, two destinations, three links, two plan
+groups and a list of two entries. Destination 0 is reached by links 0 and 1,
+destination 1 by links 0 and 2, and the map starts with both destinations on
+link 0. Links fail at most twice and recover at most once, so a run can hold a
+plan with two alternates, a plan with no alternates (every destination
+stranded) and a replan of the stranded set.
+
+The QM presents enqueues of free cells with any non-empty mask, sends one
+destination at a time on a live link and reports it with a dequeue, accepts
+return copies and accepts route beats. It keeps per cell and link the copies it
+has queued. When a link goes down the QM loses every copy queued on it. The
+slice keeps the residues, the latched plan, the move window, the sweep pointer,
+the list and the return register, and takes enqueues, dequeues and the top's
+pulses. The top holds the pending set, the stranded set and the map, builds a
+plan atomically (lowest link index on a tie, loads equal), and runs the
+sequence plan_load, sweep_done, route_hold, enq_quiet, route beats, plan_close
+and drained. Pulses from the top to the slice pass through a two-entry queue.
+The top reads a status only once its last pulse has been taken, which stands
+for the 8-cycle rule.
+
+A message that the receiving state does not expect stops the run with an
+error: plan_load while a plan is open, route_hold outside the move window,
+plan_close without route_hold, a return copy for a cell that is not queued, a
+list entry that matches no group of the plan.
+
+Properties:
+
+* No destination receives a cell twice, checked when a copy is sent, and a
+  return copy never carries a destination that the QM has already sent or has
+  queued on a live link.
+* A queued cell's residue holds every destination that it still owes
+  (invariant).
+* From every reachable state, a state can be reached in which the top is idle
+  with no pending link and every owed destination is either sent or stranded.
+  This covers deadlock and loss, including a plan with no alternates and a
+  second fault while return copies are stalled.
+
+The model leaves out the route map unit's deferral past eight alternates,
+load buckets other than equal, more than one slice, the AHB-Lite table port,
+resets, and the synchronizer lag between the QM's view of a link and the top's.
+
+
+Pipeline model
+==============
+
+The pipeline model contains two banks of two entries (four cells), two
+destinations, two groups and a list of two entries. Every table of the slice is
+present: the banks, the bank-pin registers, the bank outputs, R, W, the list,
+the return register, the sweep pointer, the credits, the replay slots, the
+enqueue and dequeue port registers and the initialisation pointer. Timing
+follows the specification: bank-pin registers load at edge k, the bank
+operates at edge k+1, R or W captures at edge k+2 and the entry enters the list
+at edge k+3. A dequeue makes its list update in the cycle after it loads its
+port register, and its write-back lands five edges after that at the
+earliest. Banks power up holding ones so that a missed initialisation write is
+seen.
+
+One rule fires per clock edge. Its parameters are the QM's inputs for the next
+cycle (a new enqueue, a new dequeue, ``ret_ready`` and the acceptance of the
+last route beat), so that every interleaving of requests with the pipeline
+cycle is covered. A top sequencer issues two plans in a row: plan 1 puts
+destination 0 in group 0 and destination 1 in group 1, plan 2 puts both in
+group 0. Its pulses take effect at the next edge and it reads status two edges
+later.
+
+A reference runs beside the pipeline. It holds each cell's residue as seen at
+the ports, the destinations that the current plan must return and those
+already returned. It is updated at the handshakes, so a copy accepted after a
+dequeue was accepted is an error even where the pipeline has not yet applied
+the dequeue.
+
+Properties:
+
+* No destination of a cell is returned twice within a plan.
+* No returned destination has already been dequeued, and no copy carries a
+  destination outside its group or outside the moved set of the plan.
+* When the top sees drained, every destination that the plan must move has
+  been returned (nothing lost).
+* A bank entry equals the reference residue whenever no enqueue or dequeue of
+  that cell is pending (residues correct).
+* plan_load, route_hold and plan_close arrive only in the states that expect
+  them.
+* In the progress configuration, the top completes both plans from every
+  reachable state (no deadlock or livelock).
+
+The first pipeline configuration, with enqueues of any mask, dequeues of any
+mask and no bound on the number of enqueues, had reached 20 million states
+after 30 minutes. To finish within five minutes the model was cut down:
+enqueues carry every destination, dequeues carry one destination, at most two
+enqueues are presented in a run, and the progress property is checked with
+one enqueue, because its second pass over the states runs at about a
+thousand states a second. The model leaves out resets in mid-traffic, list
+depths other than two, more than two groups, AHB-Lite and scan, and the
+physical timing of the 50 ps early bank clock.
+
+
+Decisions made while writing the models
+=======================================
+
+The plan and the design decisions left these choices open. The models fix
+them, and the RTL must follow them.
+
+* Bank priority, highest first: initialisation write, dequeue write-back, sweep
+  read (a pending replay before the pointer), dequeue read, enqueue write. The
+  write-back never waits, and the sweep takes one read a cycle when it has a
+  credit.
+* L takes up to two entries in a cycle, the sweep entry from R first and then
+  an enqueue moved on arrival. Each takes its own list credit.
+* An entry entering L loses the destinations that list entries of its cell
+  already hold.
+* In the cycle of a dequeue's list update, the copy loaded into the return
+  register is formed from the list head after that update.
+* A list entry leaves when its last copy is loaded into the return register.
+* The QM routes a cell by the routes that it holds when the enqueue is
+  accepted, not when it is presented, and presents a dequeue of a cell only
+  after that cell's enqueue was accepted.
+* The QM does not accept a return copy of a cell while it presents a dequeue
+  of that cell. Without this rule a destination that the QM has sent, but
+  whose dequeue the slice has not yet taken, is returned and sent again.
+
+
+Findings
+========
+
+Each finding gives the counterexample, the rule that it put into the
+specification and the bench case that it became. Cycle numbers in the bench
+cases count fabric cycles from the first cycle in which the slice holds the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Counterexample
+     - Rule
+   * - MC1
+     - Link 0 fails. The plan moves destination 1 to link 2. Link 0 recovers
+       before the QM has accepted the route beats, and the QM accepts an
+       enqueue of cell 1 with destination 1, routing it by its old route to
+       link 0, which is up again. The sweep moves destination 1 of cell 1 and
+       returns it on link 2, so destination 1 is sent twice.
+     - When a link goes down, the QM removes it from its routes. A destination
+       without a route gets no copy from a new enqueue and stays in the
+       residue until a route beat names a link for it.
+   * - MC2
+     - With MC1 in place, link 1, an alternate of the running plan, fails
+       during the sweep and recovers before the QM accepts the copy
+       (cell 1, link 1, destination 0). The QM queues it on the live link.
+       The next plan, for link 1, sweeps cell 1 and returns destination 0
+       again. The route port carries no plan number, so neither the QM nor
+       the slice can tell a copy of the earlier plan from one of the later.
+     - A failed link stays down, carrying no copy, until the plan that moves
+       its destinations has completed (top idle with the link no longer
+       pending). This is an obligation of the link layer and the QM.
+   * - MC3
+     - Link 2, an alternate of plan 1, fails before the QM accepts its route
+       beat. The beat gives destination 1 a route to link 2 again. Plan 2
+       finds destination 1 stranded. When link 2 recovers, a new cell is
+       routed on link 2 and the replan of the stranded set returns it as
+       well.
+     - A route beat that names a link which is down leaves the destinations
+       of its mask without a route.
+   * - MC4
+     - Pipeline, base design. Cell 2 is free. Its enqueue waits in the port
+       register while the sweep takes the bank for the read of entry 2, then
+       is granted and, the pointer being past it, is moved on arrival. A
+       dequeue (2, destination 0) of the new cell loads its port register at
+       the edge at which the sweep read reaches the bank, so the read is
+       stale and is replayed. The replay reads destination 1 after the
+       write-back and returns it a second time.
+     - An enqueue moved on arrival supersedes every older sweep read and
+       replay of its entry, which saw the free cell. Such reads are dropped
+       at L without a replay, and the replay slots of that cell are cleared.
+   * - MC5
+     - Pipeline, ECO revision. Cell 2 owes both destinations. Dequeue
+       (2, destination 0) is in W when the sweep read of entry 2 reaches the
+       bank, at the same edge as dequeue (2, destination 1) loads the port
+       register. The ECO captured one dequeue mask, so R kept destination 1,
+       whose dequeue had made its list update while the read was still in
+       the bank. Destination 1 was returned after its dequeue.
+     - The ECO clears from R the masks of every dequeue of the cell that is
+       open at the edge of the sweep read. At most two can be open (one
+       writing back and one waiting in the port register), so the two ECO
+       flops are one hit flag for each, and the masks are taken from the
+       dequeue registers.
+   * - MC6
+     - Pipeline. The residue check failed two cycles after reset: the model
+       raised init_done when the last initialisation writes were issued, one
+       edge before they reached the banks.
+     - init_done, and with it ``enq_ready`` and ``deq_ready``, rise only after
+       the last initialisation write has landed.
+   * - MC7
+     - Pipeline. Cell 3 was emptied by a dequeue and enqueued again while
+       that dequeue's write-back was in flight, and the QM then dequeued
+       destination 0 of the new cell. The model's first age rule let this
+       younger dequeue pass the held enqueue. It read the old zero residue,
+       and the enqueue then overwrote its write-back.
+     - Each port register holds an age bit (enqueue behind a dequeue of its
+       cell, dequeue behind an enqueue of its cell), and the younger request
+       always waits for the older one.
+
+Two more counterexamples came from faults of the model alone: a read of an
+unset pulse in the message model's pulse queue, and a route beat read from an
+unused group when a plan had no groups. Neither changed the specification.
+
+
+Broken rules
+============
+
+Every rule that the models check was removed once to show that a property
+fails. The runs used before the last edits of each model give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Rule removed
+     - First failure
+     - States
+   * - message
+     - QM does not accept a copy while presenting a dequeue of its cell
+     - return copy of a destination already sent
+     - 3,424
+   * - message
+     - enqueue port held low during the route phase (route_hold)
+     - return copy of a destination queued on a live link
+     - 554
+   * - message
+     - a plan with no alternates completes without plan_load
+     - liveness: the route phase waits for a last beat that never comes
+     - 89,164
+   * - message
+     - next plan waits for drained
+     - plan_load while a plan is open
+     - 15,211
+   * - message
+     - QM removes a failed link from its routes (MC1)
+     - return copy of a destination queued on a live link
+     - 27,873
+   * - message
+     - beat for a down link sets no route (MC3)
+     - return copy of a destination queued on a live link
+     - 14,681
+   * - message
+     - failed link stays down until its plan completes (MC2)
+     - return copy of a destination queued on a live link
+     - 95,351
+   * - pipeline
+     - ``ret_valid`` low in the list-update cycle of a dequeue of its cell
+     - returned destination already dequeued
+     - 1,454
+   * - pipeline
+     - dequeue waits behind an accepted enqueue of its cell
+     - residue differs from the reference
+     - 4,268
+   * - pipeline
+     - top waits for enq_quiet before the route beats
+     - moved destination never returned
+     - 51,709
+   * - pipeline
+     - enqueue moved on arrival supersedes older reads (MC4)
+     - destination returned twice
+     - 64,452
+   * - pipeline, ECO
+     - ECO clears both open dequeue masks (MC5)
+     - returned destination already dequeued
+     - 2,465
+
+
+Bench cases
+===========
+
+Each counterexample above is a directed case of the top-level testbench. The
+slice cases are run on slice 0 with the plan of the model (two alternates, one
+destination each) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Set-up and stimulus
+     - Expected outcome
+   * - MC1
+     - Map link 0 to destinations 0 and 1, reachable by links 1 and 2. Drop
+       link 0, and raise it again after the plan is built and before the QM
+       model accepts the first route beat. Present an enqueue of a new cell
+       for both destinations in that window.
+     - The QM model queues no copy of either destination on link 0. The cell
+       is moved on arrival, each destination is returned exactly once, on
+       links 1 and 2.
+   * - MC2
+     - As MC1, then drop link 1 during the sweep and raise it before the QM
+       model accepts a copy on link 1, holding ``ret_ready`` low meanwhile.
+     - The testbench's link-layer model keeps link 1 down until the second
+       plan completes. Every destination is delivered once, the stranded
+       destination is reported in STRANDED.
+   * - MC3
+     - Drop link 0, then drop link 2 after sweep_done and before the QM model
+       accepts the beat for link 2. Raise link 2 after the second plan.
+     - The beat for link 2 gives no route. After link 2 comes up, the replan
+       returns destination 1 of every queued cell once and the QM model sends
+       it once.
+   * - MC4
+     - Cell c free. Cycle n: the sweep read of c is granted while the
+       enqueue (c, both destinations) waits in its port register. Cycle n+1:
+       the enqueue is granted and moved on arrival. Dequeue (c, destination
+       0) loads its port register at edge n+2.
+     - One copy (c, link of group 1, destination 1). No copy of c after the
+       write-back lands. The residue of c is destination 1.
+   * - MC5
+     - ECO revision. Cell c owes both destinations. Dequeue (c, destination
+       0) loads its port register at edge n, the sweep read of c is granted
+       in cycle n+2, and dequeue (c, destination 1) loads its port register
+       at edge n+4.
+     - No copy of c is returned. The residue of c ends at zero.
+   * - MC6
+     - Release ``rst_n`` and present an enqueue and a dequeue from the first
+       cycle on, holding them until accepted.
+     - ``enq_ready`` and ``deq_ready`` stay low for 256 cycles after the
+       release. The first enqueue reads back exactly as written.
+   * - MC7
+     - Dequeue the last destination of cell c, present the enqueue of c in
+       the next cycle, and the dequeue (c, destination 0) in the cycle after
+       the enqueue is accepted.
+     - The enqueue is written after the old write-back and the new dequeue
+       after the enqueue. The residue of c ends with destination 1 only.
+   * - MC8
+     - A plan whose failed link leaves every destination stranded, then a
+       second fault while ``ret_ready`` is held low during the first plan's
+       returns.
+     - No plan_load for the empty plan, PLAN_COUNT advances. The second plan
+       starts only after the first has drained.
