@@ -88,11 +88,31 @@ asynchronously, released in either order and asserted alone. The block
 synchronizes their release. After ``rst_n`` is released each slice zeroes its
 residues, which takes about 260 cycles, and its QM ports hold ready low until
 then. The QM can leave reset at any time, since the block takes no transfer
-while it is in reset or initialising. A fabric reset alone clears every
+while it is in reset or initialising. Every QM ready and valid is low from
+the moment ``rst_n`` is asserted, because the top gates them with its reset
+synchronizer, which asserts asynchronously. A fabric reset alone clears every
 residue, so the QM treats all queued cells as untracked by the block afterwards.
 A reference reset alone stops fault detection until the first capture after it
 has reached the fabric side, and leaves the fabric side running. Interface
 gives the full behaviour of each reset.
+
+
+Link layer and queue manager
+============================
+
+``link_down[i]`` must stay high through at least one rising edge of
+``ref_clk`` to be seen. A link that has gone down must then stay down, and the
+QM must queue no copy on it, until the plan for its failure has completed.
+The route port carries no plan number, so when a link comes back early, a
+copy of the earlier plan on it cannot be told from one of the next plan, and
+a destination can be sent twice. With ENABLE set, completion is visible to
+software when PLAN_BUSY is 0 and the link's PENDING bit is clear after its
+LINK_DOWN bit was set.
+
+The QM must also drop a link from its routes as soon as the link goes down,
+and it must give no route to the destinations of a route beat that names a
+link which is down. Those destinations stay owed in the residues until a later
+beat routes them. Interface lists every rule of the QM under QM obligations.
 
 
 Software bring-up
@@ -128,8 +148,8 @@ Revisions
 Two revisions are handed over, built from one frozen base.
 
 * The base revision is the design as placed and routed from the RTL.
-* The ECO revision clears a dequeue's destinations from a sweep read that hits
-  the same entry instead of reading the entry again. The change is applied to
+* The ECO revision clears the destinations of every open dequeue of a cell
+  from a sweep read that hits that cell, instead of reading the entry again. The change is applied to
   the routed slice database, adding or moving at most 250 cells. The macros,
   the clock tree, the route map unit and the top are unchanged, so the two
   revisions have the same LEF, pins, clock latencies and port budgets.

@@ -117,15 +117,24 @@ An enqueue (cell, mask) or a dequeue (cell, mask) is transferred at a rising
 edge of ``clk`` at which its valid and ready are both high. Ready does not
 depend on valid in the same cycle. The engine acts only on transferred
 requests, so the QM may change or withdraw a request that has not been
-accepted. Each port takes at most one transfer a cycle and holds up to two
-accepted requests that have not yet reached their bank. Ready is low during
-reset and initialisation, and while two requests wait in the port (their bank
-is busy, a write-back of their cell is in flight, or, for an enqueue, no list
-entry is free for a move on arrival). The enqueue port is also closed during
-the route phase of a plan (see Route port).
+accepted. An enqueue sets the residue of the cell to the mask. A dequeue
+clears the mask's destinations from the residue.
 
-An enqueue sets the residue of the cell to the mask. A dequeue clears the
-mask's destinations from the residue.
+Each port takes at most one transfer a cycle into its port register, which has
+a hold register behind it, so a port holds up to two accepted requests that
+have not yet reached their bank. A request that does not go to its bank in its
+first cycle moves to the hold register, and ready is low while the hold
+register is occupied. A request waits while its bank is taken by a request of
+higher priority, while a dequeue write-back of its cell is in flight, while an
+older request of its cell waits in the other port, and, for an enqueue that is
+moved on arrival, while no list entry is free. Ready is also low in reset and
+until initialisation is done (see Resets), and the enqueue port is closed
+during the route phase of a plan (see Route port).
+
+Each port passes its requests on in the order of acceptance. A request never
+overtakes an older request of the same cell in the other port, and of an
+enqueue and a dequeue accepted in the same cycle the enqueue is the older.
+Requests of different cells may take effect in any order.
 
 Return port
 -----------
@@ -139,10 +148,11 @@ from a plain valid/ready port in two ways:
   ``ret_valid`` can fall without a transfer when the copy becomes empty. The
   cell and the link do not change while ``ret_valid`` stays high.
 * ``ret_valid`` is low in the cycle after a dequeue of the same cell was
-  accepted.
+  accepted, and the copy loses that dequeue's destinations at the end of the
+  cycle.
 
-The copy that is transferred is the one on the port at the accepting edge.
-Within one plan no destination of a cell is returned twice.
+The copy that is transferred is the one on the port at the accepting edge, and
+it is never empty. Within one plan no destination of a cell is returned twice.
 
 Route port
 ----------
@@ -152,7 +162,9 @@ After every slice has swept a plan, the enqueue ports of all four slices close
 for each group, in group order, at most eight beats. A beat is transferred at
 a rising edge at which ``qm_route_valid`` and ``qm_route_ready`` are both high,
 and is held unchanged until then. The enqueue ports stay closed until after the
-last beat has been transferred. A plan with no groups sends no beat.
+last beat has been transferred. A plan with no groups sends no beat. A beat
+may name a link that has gone down since the plan was built, and the QM then
+gives its destinations no route (see QM obligations).
 
 Load stream
 -----------
@@ -182,14 +194,16 @@ chapter 2 that are listed above. A transfer starts when ``ahb_hsel``,
 alike). Only word transfers are supported (``ahb_hsize`` = 3'b010 with
 ``ahb_haddr[1:0]`` = 0).
 
-* A register access has no wait state. Register read data is taken in the
-  address phase.
+* A register access has no wait state. Read data is sampled at the end of
+  the address phase and driven from a register in the data phase. A read of
+  CTRL or STATUS whose address phase is the data phase of a CTRL write
+  returns the ENABLE being written.
 * A table access has wait states until the route map unit has completed it,
   and longer while a plan is being built.
 * A transfer of another size, a misaligned transfer or one to an unmapped
   address gets the two-cycle ERROR response and has no effect.
 * A write to a read-only register gets OKAY and has no effect. Reserved bits
-  read as 0.
+  read as 0, and ``ahb_hrdata`` is 0 outside the data phase of a read.
 
 
 QM obligations
@@ -201,23 +215,36 @@ while it does.
 1. Enqueue only a cell whose residue is empty, that is, a cell that has never
    been enqueued since the fabric reset or whose destinations have all been
    dequeued.
-2. Dequeue a cell's destinations when their copies have been sent. A
+2. Present a dequeue of a cell only after the enqueue of that cell has been
+   accepted.
+3. Dequeue a cell's destinations when their copies have been sent. A
    destination whose copy was not sent, because its link is down, must not be
    dequeued. Dequeuing destinations that the residue does not hold is
    harmless.
-3. An enqueue and a dequeue of the same cell may be presented in one cycle.
-   The enqueue then takes effect first.
-4. On a transferred copy, send the cell over ``ret_link`` to the destinations
+4. Route a cell by the routes held when its enqueue is accepted, not when it
+   is presented.
+5. When a link goes down, remove it from the routes at once. A destination
+   that is left without a route gets no copy when a cell is enqueued, and it
+   stays in the residue until a route beat names a link for it.
+6. Apply each route beat from its transfer on: every cell enqueued after that
+   is sent to the beat's destinations over the beat's link. A beat that names
+   a link which is down gives its destinations no route.
+7. Queue no copy on a link that has gone down until the plan for its failure
+   has completed, even when the link is up again before then. The link layer
+   shares this rule (see Integration notes, Link layer and queue manager).
+8. On a transferred copy, send the cell over ``ret_link`` to the destinations
    in ``ret_mask``, and dequeue them when sent. The copy does not clear the
    residue.
-5. Apply each route beat from its transfer on: every cell enqueued after that
-   is sent to the beat's destinations over the beat's link.
-6. Stream the load of every link group (see Load stream).
-7. Take no copy of a cell (``ret_ready`` high while ``ret_cell`` names it) in a
+9. Take no copy of a cell (``ret_ready`` high while ``ret_cell`` names it) in a
    cycle in which a dequeue of that cell is presented and not yet accepted.
    The engine cannot remove destinations that it has not been told about.
+10. Stream the load of every link group (see Load stream).
 
-Between different cells the order of requests is free.
+An enqueue and a dequeue of the same cell may be presented in one cycle, and
+the enqueue then takes effect first. Between different cells the order of
+requests is free. Rules 5 to 7 keep a destination from being sent twice when
+a link fails or returns while a plan runs, because the route port carries no
+plan number.
 
 
 Registers
@@ -241,13 +268,18 @@ Address          Name                    Access  Content
 0x2000 + ...     REACH                   RW      see Tables
 ===============  ======================  ======  ==================================================
 
-Every other address is unmapped. ENABLE gates fault handling. While it is 0 the
-pending set is held empty and no plan starts. When it rises, every link whose
-held level is down enters the pending set. A plan that has started when ENABLE
-falls runs to completion. PLAN_BUSY is high from the start of a plan until it
-is complete. PLAN_COUNT counts plans with no groups as well. LINK_DOWN shows the
-levels held by the fabric side, which stay unchanged while the reference clock
-domain is in reset.
+Every other address is unmapped, 0x0038, 0x003C and 0x0058 to 0x0FFF
+included. ENABLE gates fault handling. While it is 0 the pending set is held
+empty and no plan starts. When it rises, every link whose held level is down
+enters the pending set. A plan that has started when ENABLE falls runs to
+completion. A link that comes up requests a replan of the stranded set, which
+starts a plan only when the stranded set is not empty.
+
+PLAN_BUSY is high from the start of a plan until PLAN_COUNT has been
+incremented, one cycle after the plan is complete. PLAN_COUNT counts plans
+with no groups as well. LINK_DOWN shows the levels held by the fabric side.
+They read as up after a fabric reset until the first synchronized levels
+arrive, and stay unchanged while the reference clock domain is in reset.
 
 Tables
 ------
@@ -314,21 +346,28 @@ Top and slice
      - the last route beat was accepted: close the move window (``route_hold`` falls in the same cycle)
    * - ``init_done``
      - out, level
-     - all 1,024 entries have been zeroed after reset
+     - the last zeros of initialisation are issued to the banks, ``enq_ready`` and ``deq_ready`` rise with it
    * - ``sweep_done``
      - out, level
-     - every entry of the plan has been read and is in L, in the list or gone, low from the cycle after ``plan_load`` until then
+     - every sweep read of the plan and its replays have passed L, high from one cycle after reset and held until the next ``plan_load``
    * - ``enq_quiet``
      - out, level
-     - ``route_hold`` is seen, ``enq_ready`` is low and every accepted enqueue is classified
+     - ``route_hold`` is seen and the enqueue port and hold registers are empty, so every accepted enqueue is classified
    * - ``drained``
      - out, level
-     - no list, L or R entry, pending read or return copy of the plan remains, and the move window is closed
+     - the move window is closed and no list or R entry, read in flight, re-read or return copy remains, high before the first plan as well
+
+``plan_load`` takes effect in the cycle of its pulse, so ``sweep_done`` and
+``drained`` are low from the next cycle. A ``plan_load`` during
+initialisation starts the sweep when initialisation ends. ``sweep_done`` does
+not count the re-reads of enqueues moved on arrival, and ``drained`` does.
 
 The top sends a plan as eight beats, groups 0 to 7 in consecutive cycles, and
-then pulses ``plan_load`` at least 2 cycles after the last beat. The beats
-overwrite the groups of the previous plan, so the top sends them only while the
-slice is drained, and a beat at any other time is an error.
+then pulses ``plan_load`` 3 cycles after the last beat, unless group 0 is
+empty. The beats overwrite the groups of the previous plan, so the top sends
+them only while the slice is drained, and a beat at any other time is an
+error. The beats of an empty plan are written too, which is safe because every
+slice is drained while a plan is built.
 
 
 Top and route map unit
@@ -358,7 +397,7 @@ Top and route map unit
      - add the stranded set to F
    * - ``plan_beat``
      - out, pulse
-     - one group of the plan
+     - one group of the plan, eight beats in consecutive cycles
    * - ``plan_beat_group``, ``plan_beat_link``, ``plan_beat_mask``
      - out, 3, 8, 128
      - the group, its link and its destinations, as at the slice
@@ -367,10 +406,10 @@ Top and route map unit
      - plan complete and map rewritten, in the cycle after the eighth beat
    * - ``plan_more``
      - out
-     - with ``plan_valid``: deferred destinations remain
+     - deferred destinations remain, valid with ``plan_valid`` and held until the next one
    * - ``stranded``
      - out, 128
-     - the stranded set
+     - the stranded set, final at ``plan_valid``
    * - ``tbl_valid``
      - in, level
      - a table access, held until ``tbl_done``
@@ -394,13 +433,31 @@ Top and route map unit
      - the access is complete, ``tbl_rdata`` is valid with it
    * - ``tbl_rdata``
      - out, 32
-     - read data
+     - read data, the old word for a write
 
 
-The route map unit performs one access for each period in which ``tbl_valid``
-is high. After ``tbl_done`` it takes no new access until it has seen
-``tbl_valid`` low, because the registers at both ends keep ``tbl_valid`` high
-for a few cycles after the access is complete.
+The route map unit sends the beats of a plan as soon as its selection ends,
+while it rewrites the map, and raises ``plan_valid`` in the cycle after the
+eighth beat, or when the rewrite ends if that is later. The top registers each
+beat once, passes it to all four slices as ``plan_write`` and keeps the groups
+for the route port.
+
+At ``plan_start`` the unit copies the load buckets and the usable links
+(``link_up`` without ``plan_links``) and plans from the copies, so a failed
+link is never its own alternate. A load beat counts if it reaches the unit at
+least 2 cycles before ``plan_start``. The group outputs of the previous plan
+are cleared about 2 cycles after ``plan_start``, and ``stranded`` changes one
+destination at a time while the plan runs.
+
+The top raises ``tbl_valid`` in the first data-phase cycle of the AHB-Lite
+transfer and drops it at the edge after ``tbl_done``. The route map unit
+performs one access for each period in which ``tbl_valid`` is high. After
+``tbl_done`` it takes no new access until it has seen ``tbl_valid`` low for a
+cycle, because the registers at both ends keep ``tbl_valid`` high for a few
+cycles after the access is complete. When ``plan_start`` and an access arrive
+in the same cycle the plan goes first. An access that the unit has taken
+completes before the plan reads a bank, and a new access waits until the plan
+is complete.
 
 
 Meeting requests
@@ -424,17 +481,20 @@ copy is what the return port transfers.
      - The second waits for the first's write-back. Both clears apply.
    * - Dequeue of a cell whose accepted enqueue is not yet written
      - The dequeue waits and the enqueue is written first. If the enqueue is
-       moved on arrival, its moved mask loses the dequeue's destinations.
+       moved on arrival, its copies lack the dequeue's destinations.
+   * - Enqueue and dequeue of one cell accepted in different cycles
+     - They take effect in the order of acceptance.
    * - Enqueue and the sweep read of its entry
      - If the write is granted before the read is issued, the sweep reads the
        new residue. Otherwise mask & F is moved on arrival. Either way every
        destination of mask & F is returned exactly once, less those dequeued
        before their copy is accepted.
    * - Dequeue and the sweep read of its entry
-     - A read between the dequeue's acceptance and its write-back is stale. The
-       base revision reads the entry again after the write-back, the ECO
-       revision clears the dequeue's destinations from the read data. Either
-       way no copy holds the dequeued destinations.
+     - The sweep does not read an entry while a dequeue of it is on its way to
+       the write-back. A read that is already in the bank when the dequeue is
+       accepted is stale. The base revision reads the entry again after the
+       write-back, and the ECO revision clears the dequeue's destinations from
+       the read data. Either way no copy holds the dequeued destinations.
    * - Dequeue and a copy of its cell not yet accepted (in the list, entering
        it, or on the return port)
      - The copy loses the dequeued destinations and is withdrawn when empty.
@@ -481,10 +541,13 @@ copy is what the return port transfers.
 Resets
 ======
 
-While the logic behind a port is in reset, the port takes no transfer:
-``qmN_enq_ready``, ``qmN_deq_ready``, ``qmN_ret_valid`` and ``qm_route_valid``
-are low, and the load stream is ignored. The AHB-Lite slave completes every
-transfer with OKAY and no effect, and its read data is not defined.
+While the logic behind a port is in reset, the port takes no transfer. The top
+gates ``qmN_enq_ready``, ``qmN_deq_ready``, ``qmN_ret_valid`` and
+``qm_route_valid`` with its synchronized fabric reset, which asserts together
+with ``rst_n``, so they are low from the first moment of a fabric reset,
+before the partitions have seen it. The load stream is ignored in reset. The
+AHB-Lite slave completes every transfer with OKAY and no effect, and its read
+data is not defined.
 
 Fabric reset alone (``rst_n``)
    Every ``clk`` register of the top, the slices and the route map unit is
@@ -498,19 +561,19 @@ Fabric reset alone (``rst_n``)
    ENABLE is set every link that is down enters the pending set.
 
 Reference reset alone (``ref_rst_n``)
-   The capture registers and their valid flag are reset. From the assertion
-   until the first capture after the release has passed the synchronizers, the
-   fabric side holds its last link levels and detects no edge. A link whose
-   level changed in that time gives its edge when the hold ends, and a link
-   that went down and came up again within it is not seen. The fabric side
-   keeps running.
+   The capture registers carry no reset. Their valid flag is reset, and from
+   the assertion until the first capture after the release has passed the
+   synchronizers, the fabric side holds its last link levels and detects no
+   edge. A link whose level changed in that time gives its edge when the hold
+   ends, and a link that went down and came up again within it is not seen.
+   The fabric side keeps running.
 
 First cycle after a reset
    A register access in the first cycle after ``rst_n`` is released takes
    effect. A table access then completes with wait states, since the route map
    unit leaves reset one cycle later. The QM ports open when initialisation is
-   done, and a link-down edge in the first cycle after ``ref_rst_n`` is
-   released is detected when the hold ends.
+   done, about 260 cycles after the release. A link-down edge in the first
+   cycle after ``ref_rst_n`` is released is detected when the hold ends.
 
 
 Failover time

@@ -180,7 +180,7 @@ Decisions made while writing the models
 =======================================
 
 The plan and the design decisions left these choices open. The models fix
-them, and the RTL must follow them.
+them as follows.
 
 * Bank priority, highest first: initialisation write, dequeue write-back, sweep
   read (a pending replay before the pointer), dequeue read, enqueue write. The
@@ -199,6 +199,15 @@ them, and the RTL must follow them.
 * The QM does not accept a return copy of a cell while it presents a dequeue
   of that cell. Without this rule a destination that the QM has sent, but
   whose dequeue the slice has not yet taken, is returned and sent again.
+
+The rules about the QM are QM obligations in Interface. The slice as built
+takes two of the other choices differently, both within what Interface leaves
+free. Its bank order is write-back, re-read slots, pointer, and then enqueue
+write and dequeue read in turn. An enqueue moved on arrival is written to its
+bank and read back through a re-read slot, so L takes one entry a cycle, and a
+dequeue behind that enqueue reaches the bank before the re-read. The models
+checked their own choices only, and the specification describes the slice as
+built.
 
 
 Findings
@@ -254,6 +263,8 @@ plan.
      - An enqueue moved on arrival supersedes every older sweep read and
        replay of its entry, which saw the free cell. Such reads are dropped
        at L without a replay, and the replay slots of that cell are cleared.
+       The slice as built gets the same outcome from one re-read slot per
+       cell, and it moves no enqueue while a re-read of its cell is pending.
    * - MC5
      - Pipeline, ECO revision. Cell 2 owes both destinations. Dequeue
        (2, destination 0) is in W when the sweep read of entry 2 reaches the
@@ -353,9 +364,12 @@ fails. The runs used before the last edits of each model give the following.
 Bench cases
 ===========
 
-Each counterexample above is a directed case of the top-level testbench. The
-slice cases are run on slice 0 with the plan of the model (two alternates, one
-destination each) unless stated otherwise.
+Each counterexample above is specified as a directed case of the top-level
+testbench. The slice cases are run on slice 0 with the plan of the model (two
+alternates, one destination each) unless stated otherwise. The testbench does
+not run them as written. The nearest runs are ``enq_window`` (MC1, MC4),
+``deq_collide`` (MC7), ``fabric_reset`` (MC6), and ``stranded`` and
+``multi_plan`` (MC8).
 
 .. list-table::
    :header-rows: 1

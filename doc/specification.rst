@@ -95,8 +95,9 @@ A failover runs as follows.
    is complete and the top may start the next one.
 
 While a plan runs, the QM keeps enqueuing and dequeuing. An enqueue whose
-entry the sweep has already passed is moved on arrival, which means that its
-mask & F enters the copy path as if it had been read. After the sweep and until
+entry the sweep has already passed is moved on arrival, which means that the
+entry is read once more after the write, so that its mask & F enters the copy
+path as if the sweep had read it. After the sweep and until
 the move window closes, every enqueue that meets F is moved on arrival. A
 dequeue removes its destinations from every copy of its cell that has not been
 accepted yet. The outcome of each such meeting is given in Interface.
@@ -148,12 +149,19 @@ Banks and stages
 The 1,024 residues are held in four single-port 256 x 128 banks, interleaved
 by the low two bits of the cell index (bank ``cell[1:0]``, row ``cell[9:2]``).
 Each bank performs one operation a cycle: initialisation write, dequeue read,
-dequeue write-back, enqueue write or sweep read. On a clash the write-back goes
-first, then the sweep, and an enqueue and a dequeue take turns.
+dequeue write-back, enqueue write or sweep read. Initialisation comes alone,
+before the ports open. After it, a bank serves in this order:
 
-Each QM port has its P register and a hold register that takes the request in
-P when a new one arrives behind it. Ready therefore comes from registers only
-and falls when the hold register is occupied.
+1. dequeue write-back
+2. sweep re-read from a re-read slot
+3. sweep read from the pointer
+4. enqueue write and dequeue read, which take turns when both want the bank
+
+An enqueue moved on arrival also needs a list credit. When it finds none, it
+and the pointer take turns for the credits that are freed, so that neither is
+held off for long. The order between different cells changes only latency,
+which is why Interface leaves it free. The pipeline model checked a different
+order of its own (see Model checking).
 
 =====  ===================================================================
 Stage  Work
@@ -175,98 +183,168 @@ is captured into R (sweep) or W (dequeue) at edge k+2. A swept entry is in the
 in-flight list at edge k+3 with its copies fixed by the group masks, which is 2
 cycles after its bank read against the 6 cycles allowed.
 
+Ports
+-----
+
+Each QM port has its P register and a hold register. A request that is not
+granted its bank in its first cycle in P moves to the hold register, and a new
+request can then enter P. Ready comes from registers only and is low while
+the hold register is occupied. The hold register always holds the older
+request, so each port issues in order.
+
+Every request carries an age, which is the number of requests of the other
+port that are older and not yet issued. It is taken at acceptance and counted
+down as the other port issues. An enqueue accepted in the same cycle as a
+dequeue counts as the older. A request whose age is not zero waits while an
+older request of the other port names its cell, so the younger of two requests
+of one cell always waits (MC7). A request also waits while a dequeue of its
+cell is in the read, data or W stage, so at most one dequeue of a cell is
+open and a recycled cell index is never overwritten by an old write-back.
+
 Sweep
 -----
 
 The sweep pointer runs from 0 to 1,023 in index order and issues at most one
 read a cycle, so each bank sees a sweep read every fourth cycle when there is
-no other traffic and the other three cycles stay free for the QM. A read is
-issued only when a list entry is free for it, counting the reads already in
-flight. R therefore never stalls, and a full list pauses the sweep without
+no other traffic and the other three cycles stay free for the QM. The sweep
+also has four re-read slots, each holding one cell that is to be read again.
+A slot is filled by a stale read (see Dequeues) or by an enqueue moved on
+arrival (see Enqueues). A stale read of a cell that already has a slot merges
+into it, so a cell has at most one slot. Re-reads go before the pointer,
+lowest slot first.
+
+The pointer issues a read only while a list credit is free, counting the
+reads in flight, and while the filled slots and the reads in flight together
+are fewer than four, so that every read in flight finds a slot if it comes back
+stale. R therefore never stalls, and a full list pauses the sweep without
 losing a read.
+
+A read from the pointer and an enqueue moved on arrival each take a list
+credit. A stale read keeps its credit in its slot for the re-read, and a stale
+read that merges into a slot frees its own. A credit is freed when its entry
+leaves the list head, and an entry that is empty at L frees its credit one
+cycle later.
 
 In-flight list and L
 --------------------
 
 The list holds ``INFLIGHT_DEPTH`` entries of (cell, moved mask). An entry
-entering L is compared with every list entry of the same cell and loses their
-destinations, then loses the destinations of a dequeue reaching L in the same
-cycle. It is written into the list if anything is left.
+entering L from R is compared with every list entry of the same cell and loses
+their destinations, then loses the destinations of a dequeue of its cell in
+its L cycle. It is written into the list if anything is left. The compare
+covers the list entries only, not the return register.
 
 A dequeue reaches L exactly once, in the first cycle that it is held in its P
-register. In that cycle it removes its mask from every list entry of its cell,
-from the entry entering L and from the return register. The cell compare, the
-update and the mask subtract therefore lie in one cycle (the L loop, see
-Timing budgets).
+register. In that cycle it removes its mask from every list entry of its cell
+and from the entry entering L, and the return register loses the mask at the
+end of the cycle. The cell compare, the update and the mask subtract therefore
+lie in one cycle (the L loop, see Timing budgets).
 
 Return port and O
 -----------------
 
-The list head gives its lowest group g whose mask meets the moved set as one
-copy (cell, link of group g, moved & mask of group g) and removes those bits.
-The entry leaves the list when it is empty. The return register is under the
-dequeue update, so it can lose destinations, or its copy be withdrawn, while
-``ret_ready`` is low. ``ret_valid`` is low in the L cycle of a dequeue of the
-return register's cell, so that a copy can never be accepted in the cycle
-after a dequeue of one of its destinations.
+The list head gives the lowest group g that it has not yet given and whose
+mask meets the entry as one copy (cell, link of group g, entry & mask of group
+g). The groups already given are recorded for the head entry. The head gives
+no copy in the L cycle of a dequeue of its cell, which costs that cycle but
+means that a copy is never empty when it is loaded. An entry leaves the list
+with its last copy. An entry that dequeues have emptied leaves when it reaches
+the head, one entry a cycle.
+
+The return register is under the dequeue update. In the L cycle of a dequeue
+of its cell, ``ret_valid`` is low, and the register loses the dequeue's
+destinations at the end of that cycle. A copy that is left empty is withdrawn,
+so ``ret_valid`` can fall without a transfer while ``ret_ready`` is low, and a
+copy can never be accepted in the cycle after a dequeue of one of its
+destinations.
 
 Dequeues
 --------
 
 A dequeue is read from its bank into W and written back as W & ~mask. A
 dequeue or an enqueue of a cell whose write-back is still in flight waits in
-its P register until the write-back lands. At most one dequeue of a cell is
-therefore open, and a recycled cell index is never overwritten by an old
-write-back. A dequeue of a cell whose accepted enqueue is still waiting for its
-bank also waits, so that the enqueue is written first. If that enqueue is moved
-on arrival, the waiting dequeue's mask is removed from the moved mask as it
-enters L, because the dequeue has already made its one list update.
+its port until the write-back lands, and a dequeue of a cell whose accepted
+enqueue is still waiting waits for it (see Ports).
 
-A sweep read of cell c that reaches the macro at or after the edge where a
-dequeue of c was loaded into P, and before that dequeue's write-back lands,
-returns the old residue and is stale. In the base revision the stale read is
-discarded at L and the entry is read again after the write-back lands. Replay
-reads have priority over the pointer and are counted in the list credits. The
-ECO revision keeps the read and clears the dequeue's mask from R instead (see
-The ECO).
+No sweep read or re-read is issued for a cell whose dequeue is in its P or
+hold register or in the read, data or W stage, and none for a bank that takes
+a write-back in that cycle. A read is also held back in a cycle in which a
+dequeue of its cell is accepted at the port. A read can therefore be stale in
+one way only: it is in the macro during the L cycle of a dequeue of its cell,
+so it returns the residue from before that dequeue although the dequeue has
+already made its list update.
+
+In the base revision a stale read is discarded at L and its cell takes a
+re-read slot. By the rule above, the re-read is issued only after the
+dequeue's write-back has landed. The ECO revision keeps the read and clears
+the dequeue's mask from R instead (see The ECO).
 
 Enqueues
 --------
 
 An enqueue during a plan is classified when its bank write is granted. If the
-sweep has not yet issued the read of that entry, the sweep will read it. If it
-has, mask & F is moved on arrival and enters L as if it had been read. From
-``sweep_done`` until ``plan_close`` every enqueue with mask & F not empty is
-moved on arrival. A moved-on-arrival entry needs a list credit, so the enqueue
-waits in P while the list is full.
+pointer has not passed the cell, the sweep will read it. If it has, and mask &
+F is not empty, the enqueue is moved on arrival: it writes its bank as usual,
+takes a list credit and a re-read slot, and re-enters through R like a
+replay. From ``sweep_done`` until ``plan_close`` the pointer is past every
+cell, so every enqueue with mask & F not empty is moved on arrival. A moved
+enqueue waits in its port while no credit or slot is free.
+
+The re-read of a moved enqueue waits for any dequeue of its cell like every
+other read, so a dequeue behind the enqueue reaches the bank first and its
+destinations are not in the copies. An enqueue is not moved while a re-read of
+its cell is pending in a slot or as a stale read at R, because that re-read
+will read its mask. One slot per cell thus gives an older stale read of a cell
+and the move of its new enqueue a single read (MC4).
 
 ``route_hold`` closes the enqueue port and lets the accepted enqueues drain
 through classification before the route beats are offered. ``enq_quiet``
 reports that this is done.
 
-Initialisation and status
--------------------------
+Plan and status
+---------------
 
-After reset the slice writes zero to every entry, four banks in parallel over
-256 cycles, and holds ``enq_ready`` and ``deq_ready`` low until it is done.
-``init_done`` then rises. ``sweep_done`` is low from the cycle after
-``plan_load`` until every entry of the plan has been read and is in L, in the
-list or gone. ``drained`` is high when no list, L or R entry, pending read or
-return copy of the plan remains and the move window is closed.
+The plan arrives as eight ``plan_write`` beats, each writing the link and mask
+registers of one group. ``plan_load`` follows 3 cycles after the last beat and
+takes F as the OR of the group registers in its cycle.
+
+After reset the slice writes zero to one row of every bank a cycle, 256 cycles
+in all. ``init_done`` rises at the edge at which the last zeros are loaded into
+the bank-pin registers, and ``enq_ready`` and ``deq_ready`` rise with it. The
+macros take those zeros at the next edge, which is the earliest edge at which
+a request is accepted, and that request reaches the bank pins one edge later
+still. No request therefore reaches a bank before initialisation has landed
+(MC6). The sweep waits for ``init_done`` as well, so a plan arriving during
+initialisation waits for it.
+
+``plan_load`` acts in the cycle of its pulse, so ``sweep_done`` and
+``drained`` fall in the next cycle.
+
+* ``sweep_done`` rises one cycle after reset and stays high until the next
+  ``plan_load``. It then rises again when the pointer has issued all 1,024
+  reads and no sweep read or its re-read remains at the bank, in R or in a
+  slot. Re-reads of moved enqueues are not counted.
+* ``enq_quiet`` is high one cycle after the slice has seen ``route_hold``
+  with the enqueue port and hold registers both empty.
+* ``drained`` is high when the move window is closed and no list or R entry,
+  read in flight, filled slot or return copy remains. It is high when the
+  slice is idle, before the first plan as well.
 
 List depth
 ----------
 
 ``INFLIGHT_DEPTH`` in the package ``lfe_pkg`` sets the number of list entries
-and is the only sizing parameter. It is 16 as planned and may lie between 8 and
-24. It is a package constant, since the top instantiates the partitions without
-parameter overrides, and it may be changed after the first synthesis. Each
-entry holds 139 bits and a cell compare, so the list is about 2,200 flops at 16
-entries (estimate). With ``ret_ready`` high, a credit returns about five
-cycles after its read is issued, so any depth in the range keeps the sweep at
-one read a cycle (estimate). A deeper list absorbs more return-port back-pressure and
-multi-group entries, and each doubling of the depth adds one gate level to the
-L loop.
+and is the only sizing parameter. It may lie between 8 and 24, and it is a
+package constant because the top instantiates the partitions without parameter
+overrides. It is 20. At the planned 16 the slice synthesized to about 19,100
+cells against the 24,000 allowed, which include repair and the hold buffers at
+the bank pins, and 20 entries synthesize to about 21,000 and pause the sweep
+less while ``ret_ready`` is low. Each entry holds 139 bits and a cell compare,
+so the list is about 2,800 flops. With ``ret_ready`` high, a credit returns
+about five cycles after its read is issued, so any depth in the range keeps
+the sweep at one read a cycle (estimate). The sweep slows down markedly when
+``ret_ready`` stays low for long stretches while moved enqueues keep arriving.
+Each doubling of the depth adds one gate level to the L loop.
 
 
 Route map unit
@@ -285,17 +363,19 @@ ignored). The link-up mask comes from the top.
 Planner
 -------
 
-On ``plan_start`` the planner takes a snapshot of the buckets and of the live
-links and forms
+On ``plan_start`` the planner copies the buckets and the usable links and
+forms
 
    F = OR of the map rows of ``plan_links`` | stranded (if ``plan_replan``) |
    deferred destinations of the last pass.
 
-It reads the failed links' map rows at one a cycle, then one reachability row a
-cycle for each destination d in F in index order. The candidates are cand =
-reach[d] & up, where up is ``link_up`` without ``plan_links``, taken at
-``plan_start``. A failed link that has come up again before its plan starts is
-therefore never its own alternate.
+The buckets are copied from the live buckets, which a load beat reaches 2
+cycles after it arrives at the unit, and they are not reset. The usable links
+are ``link_up`` without ``plan_links``, so a failed link that has come up
+again before its plan starts is never its own alternate. The planner reads
+the failed links' map rows and clears each one as it reads it, 2 cycles a
+link. It then reads one reachability row a cycle for each destination d in F
+in index order, with the candidates cand = reach[d] & usable links.
 
 * If cand is empty, d joins the stranded set.
 * Otherwise, while fewer than eight alternates are in use, the least-loaded
@@ -305,10 +385,15 @@ therefore never its own alternate.
   (lowest link index on a tie), or is deferred when none is in cand.
 
 The minimum over 192 candidates is taken in a tree of three pipeline stages
-(8 to 1, 8 to 1, 3 to 1). The planner clears each failed link's map row as it
-reads it, and after the selection adds each group's destinations to its
-alternate's row by a read-modify-write. Destinations planned out of the stranded set leave it. Used groups are packed
-from group 0 upwards in order of first use, and group masks are disjoint.
+(8 to 1, 8 to 1, 3 to 1). A destination that entered the tree before the
+eighth group was formed can come out with a link outside the groups, and it
+is sent through the tree again. This costs up to about three issue slots and
+six cycles, once per plan. After the selection the planner adds each group's
+destinations to its alternate's row by a read-modify-write, two groups at a
+time. Used groups are packed from group 0 upwards in order of first use, and
+group masks are disjoint. The stranded set is updated as each destination is
+decided, so it changes one destination at a time during a plan and is final
+at ``plan_valid``. Destinations planned out of it leave it.
 
 The groups are final when the selection ends. The planner then sends them to
 the top as eight beats (``plan_beat``), groups 0 to 7 in consecutive cycles
@@ -318,19 +403,22 @@ beat, or after the rewrite if that ends later, with ``plan_more`` when deferred
 destinations remain. One beat a cycle keeps the plan bus to 140 wires, which
 the top can route across its channels (see Floorplan).
 
-For one failed link and one alternate, as in the failover measurement, the plan
-takes at most 160 cycles: a few for the map row, one for each of up to 128
-destinations, about 8 for the reachability read and the selection pipeline,
-and 8 for the plan beats, which cover the map rewrite of one alternate (4
-cycles, 5 for each pair of alternates) (estimate, measured by the workload
-run).
+For one failed link that serves 128 destinations and one alternate, the plan
+takes about 150 cycles from ``plan_start`` to ``plan_valid``: 2 for the map
+row, one for each destination, about 8 for the reachability read and the
+selection pipeline, and the plan beats, which cover the map rewrite of one
+alternate (4 cycles, 5 for each pair of alternates). With eight alternates it
+takes about 162 cycles (simulation of the route map unit).
 
 Table port
 ----------
 
 The AHB slave reaches the map and reachability through ``tbl_*``. A 32-bit
-write is a read-modify-write of the bank row. An access waits while a plan is
-being built, and a plan waits for an access that has begun.
+write is a read-modify-write of the bank row and returns the old word on
+``tbl_rdata``. The unit takes an access only while no plan is being built.
+When ``plan_start`` and an access arrive in the same cycle, the plan goes
+first. A plan that starts while an access is under way waits until the access
+is complete before it reads a bank.
 
 
 Top
@@ -345,9 +433,15 @@ domain is set by the first capture after the reference reset and is
 synchronized through three stages, one more than the levels. The raw
 ``ref_rst_n`` also has a reset synchronizer in the ``clk`` domain. While that
 reset is seen or the valid flag is low, the fabric side holds its last levels
-and detects no edge. A rising level adds the link to the pending set when
-ENABLE is set. A falling level marks a replan as wanted. When ENABLE rises,
-every link whose held level is down is added to the pending set.
+and detects no edge. The capture registers carry no reset, because the
+valid flag gates them. The held levels reset to up.
+
+A rising level adds the link to the pending set when ENABLE is set, and a
+falling level marks a replan as wanted. While ENABLE is 0 the pending set is
+cleared. When ENABLE rises, every link whose held level is down is added to
+the pending set. From the rise of ``link_down`` to ``plan_start`` takes 5 to 11
+cycles of ``clk``, including the wait for a ``ref_clk`` edge, when no plan is
+running.
 
 Sequencer
 ---------
@@ -359,16 +453,17 @@ link has come up since the last plan and the stranded set is not empty.
 
 1. Pulse ``plan_start`` with the pending set as ``plan_links``, and clear the
    pending set.
-2. Pass the eight plan beats on to all slices and store them, then wait for
-   ``plan_valid``. A plan with no groups (group 0 empty) is complete here.
-3. Pulse ``plan_load`` to all slices.
+2. Register each of the eight plan beats once, pass it on to all slices and
+   keep it for the route port, then wait for ``plan_valid``. A plan with no
+   groups (group 0 empty) is complete here.
+3. Pulse ``plan_load`` to all slices, 3 cycles after ``plan_valid``.
 4. Wait until every slice reports ``sweep_done``, then raise ``route_hold``.
 5. Wait until every slice reports ``enq_quiet``, then offer one route beat per
    used group, in group order.
 6. When the last beat is accepted, pulse ``plan_close`` and drop
    ``route_hold`` in the same cycle.
-7. Wait until every slice reports ``drained``. The plan is complete and
-   PLAN_COUNT is incremented.
+7. Wait until every slice reports ``drained``. The plan is complete, and
+   PLAN_COUNT is incremented in the next cycle, which PLAN_BUSY still covers.
 
 A status input is sampled only from 8 cycles after the request that it
 answers, which covers the registers at both ends of the path. Because the next
@@ -379,7 +474,18 @@ AHB-Lite slave
 --------------
 
 The slave holds CTRL and the status registers and forwards table accesses to
-the route map unit. It runs on ``clk``.
+the route map unit. It runs on ``clk``. Register reads are sampled at the end
+of the address phase, so that ``ahb_hrdata`` comes from a register, and a
+CTRL write in its data phase is forwarded to a read of CTRL or STATUS in the
+next address phase. A table access raises ``tbl_valid`` in its first data
+phase cycle and holds ``ahb_hreadyout`` low until ``tbl_done`` returns.
+
+The top gates every QM ready and valid (``qmN_enq_ready``,
+``qmN_deq_ready``, ``qmN_ret_valid`` and ``qm_route_valid``) with the output
+of the fabric reset synchronizer. That output asserts together with
+``rst_n``, while the partitions see the reset only after their input
+registers, so without the gate a port could take a transfer in the first
+cycles of a reset.
 
 
 Memories
@@ -456,12 +562,36 @@ Model checking
 
 The messages between the top, the slices and the QM, and the slice pipeline
 cycle by cycle, are checked by two Murphi models at the smallest sizes at which
-requests collide (see Model checking). The pipeline model holds the rules of
-Slice above, including the stale-read window and the re-read slots, and takes
-as an assumption the QM's rule that no copy of a cell is taken while a dequeue
-of that cell is presented (Interface, QM obligations). A constant in each
-model breaks one rule at a time, so that the model can be seen to find the
-fault.
+requests collide (see Model checking). The pipeline model takes as an
+assumption the QM's rule that no copy of a cell is taken while a dequeue of
+that cell is presented (Interface, QM obligations). A constant in each model
+breaks one rule at a time, so that the model can be seen to find the fault.
+
+The findings became rules of this specification and of Interface.
+
+========  ================================================================
+Finding   Rule and where it stands
+========  ================================================================
+MC1       the QM drops a failed link from its routes at once (Interface,
+          QM obligations)
+MC2       a failed link carries no copy until its plan has completed
+          (Interface, QM obligations, and Integration notes)
+MC3       a route beat for a link that is down gives no route (Interface,
+          QM obligations)
+MC4       a cell has at most one re-read slot, and an enqueue is not moved
+          while a re-read of its cell is pending (Slice, Enqueues)
+MC5       the ECO clears the mask of every open dequeue of the cell (The ECO)
+MC6       no request reaches a bank before initialisation has landed
+          (Slice, Plan and status)
+MC7       the younger of two requests of one cell waits (Slice, Ports)
+========  ================================================================
+
+The slice as built differs from the pipeline model in two choices that
+Interface leaves free. Its bank order puts the re-read slots and the pointer
+before both QM requests, where the model served the dequeue read before the
+enqueue write. An enqueue moved on arrival is read back through a re-read slot,
+where the model passed its mask straight to L beside the sweep entry and took
+the dequeue's mask out of it. The model checked its own choices only.
 
 
 Floorplan
@@ -577,8 +707,8 @@ L loop
 
 The dequeue P register, ``INFLIGHT_DEPTH`` cell compares of 10 bits, an
 ``INFLIGHT_DEPTH``-way AND-OR per mask bit, the subtract and the list write
-are planned at 12 gate levels for 16 entries, about 500 ps of the 810 ps
-(estimate).
+are planned at 12 gate levels for 16 entries and 13 for the 20 built, about
+500 ps of the 810 ps (estimate).
 
 Selection tree
 --------------
@@ -649,16 +779,18 @@ measurement is defined in Interface.
 ==============================================================  ===========
 Step                                                            Cycles
 ==============================================================  ===========
-capture and synchronization                                     about 12
-plan and map rewrite                                            at most 160
-broadcast                                                       9
+capture, synchronization and the pending set                    at most 11
+plan, beats and map rewrite, 128 destinations                   about 150
+``plan_valid`` to ``plan_load``                                 3
 sweep of 1,024 entries and the last copy                        1,030
-total                                                           1,211
+total                                                           about 1,194
 ==============================================================  ===========
 
-Capture and synchronization include up to 6.8 cycles of waiting for a
-``ref_clk`` edge. The margin is 89 cycles. QM traffic, replays and return-port back-pressure
-lengthen the sweep and are outside the budget.
+The first step includes up to 6.8 cycles of waiting for a ``ref_clk`` edge.
+The margin is about 106 cycles. QM traffic, replays and return-port
+back-pressure lengthen the sweep and are outside the budget. The workload run
+of the testbench measures 1,067 cycles with a failed link that serves four
+destinations, so its plan is shorter than the one budgeted.
 
 
 The ECO
@@ -668,13 +800,19 @@ The QM team asks that a dequeue which hits the entry being swept clears its
 destinations from the read data instead of having the entry read again. Both
 revisions ship, since the change awaits their ordering review.
 
-In the ECO revision a stale sweep read is kept. R's data is ANDed with the
-inverse of the hitting dequeue's mask and processed normally. The change is
-about 140 gates (128 AND-NOT gates and the hit compare) and two flops that
-record the hit. The dequeue mask register that already feeds the
-bank write-back sits beside R, R's clock gate has room for two more sinks, and
-the scan chains are stitched by location, so the patch stays within the area
-around R. At most 250 cells may be added or moved.
+In the ECO revision a stale sweep read is kept. The masks of the dequeues of
+its cell that are open at the edge of the read are cleared from the read data
+as it enters R, and the entry is processed normally. At most two dequeues can
+be open against one read (MC5), one writing back and one in its port register,
+so the two new flops are one hit flag for each, and the masks come from the
+dequeue registers that already feed the write-back. In the slice as built a
+read is not issued while a dequeue of its cell is on its way to the
+write-back, so only the dequeue whose L cycle meets the read can hit it, and
+the existing stale term in R's stage finds that case.
+
+The change is about 140 gates and the two flops. The dequeue mask register sits beside R, R's clock gate has room
+for two more sinks, and the scan chains are stitched by location, so the patch
+stays within the area around R. At most 250 cells may be added or moved.
 
 The macros, the clock tree, the route map unit and the top stay frozen. The new
 flops go on R's existing clock leaf and an existing scan chain. The ECO is
