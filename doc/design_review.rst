@@ -8,12 +8,13 @@ failure across the whole design by working concrete cases through it: ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). Only
 faults that could be shown with a failing case were kept. The plan was then
 fixed. A second round on the refined slice pipeline and sequencer found five
-more cases (S). The table keeps every finding, its fix and the test or run that
-covers it.
+more cases (S), and the model checking that followed found seven (MC). The
+table keeps every finding, its fix and the test or run that covers it.
 
-Bench runs are named by their ``+test=`` argument. The message model and the
-slice pipeline model are described in Model checking and run by ``make
-model``.
+Bench runs are named by their ``+test=`` argument, and ``random`` runs with
+seeds 1 and 2. The message model and the slice pipeline model, in its base
+and ECO configurations, are described in Model checking and run by ``make
+model``. Timing and placement runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,8 @@ model``.
      - serious
      - A sweep read is issued only when a list entry is free for it, counting
        the reads in flight, so R never holds.
-     - slice pipeline model, ``list_full`` (``ret_ready`` low mid-sweep)
+     - slice pipeline model (base and ECO), ``list_full`` (``ret_ready`` low
+       mid-sweep)
    * - O3
      - A dequeue arriving while a multi-group entry is held in R applies only
        to copies already formed. Cell 5 owes d1, d2, d3 on three alternates,
@@ -60,8 +62,8 @@ model``.
      - Classification happens at the bank grant. An enqueue written before
        its entry's sweep read is left to the sweep, a later one is moved on
        arrival.
-     - slice pipeline model, ``enq_window`` (enqueue to the entry under the
-       pointer)
+     - slice pipeline model, MC4, ``enq_window`` (enqueues just ahead of and
+       behind the pointer)
    * - O5
      - The dequeue read-modify-write has no forwarding. Two dequeues of cell 6
        in consecutive cycles both read the old residue and the first clear is
@@ -70,8 +72,8 @@ model``.
      - serious
      - A dequeue or enqueue of a cell whose write-back is in flight waits
        until it lands.
-     - slice pipeline model, ``deq_collide`` (back-to-back dequeues of one
-       cell, enqueue right after the last dequeue)
+     - slice pipeline model, MC7, ``deq_collide`` (back-to-back dequeues of
+       one cell, enqueue right after the last dequeue)
    * - L1
      - After a plan the QM must route around the failed link, but no port
        tells it the new routes. A cell enqueued in the gap is lost or sent
@@ -80,8 +82,8 @@ model``.
      - The route port offers the plan, one beat per alternate, after every
        slice has swept. Slices move enqueues that meet F until the last beat
        is accepted, and the next plan waits for it.
-     - message model, ``enq_window`` (enqueues between sweep end and route
-       acceptance)
+     - message model, MC1 to MC3, ``enq_window`` (enqueues between sweep end
+       and route acceptance)
    * - L2
      - When ``ref_rst_n`` is released, the fabric side compares held levels
        with the capture registers' reset value for 13 to 21 cycles. A down
@@ -116,7 +118,8 @@ model``.
      - moderate
      - They form a stranded set in the route map unit, which is reported and
        planned again whenever a link comes up.
-     - ``stranded`` (every link reaching a destination fails, one returns)
+     - ``stranded`` (every link reaching a destination fails, one returns),
+       message model (replan of the stranded set)
    * - B1
      - An entry with eight groups forms its last copy 11 cycles after its bank
        read, against the 6 allowed.
@@ -133,7 +136,8 @@ model``.
      - moderate
      - Budgets restated. Every path between levels is registered at both
        ends.
-     - placed timing of each level, flat timing across the hierarchy
+     - timing of each level after placement (``runs/``), flat timing across
+       the hierarchy at sign-off
    * - B3
      - The 50 ps early bank clock shrinks to about 28 ps at the fast corner
        while the bank's 50 ps hold does not, so LVT or SLVT registers at the
@@ -141,15 +145,15 @@ model``.
      - moderate
      - The registers at the bank pins are RVT, and room is left for one hold
        buffer on each bank input.
-     - fast-corner hold in the slice's sign-off run, count of hold buffers at
-       the bank pins in the run record
+     - fast-corner hold in the slice's sign-off run, hold buffers at the bank
+       pins in the slice's placement record (``runs/``)
    * - B4
      - The route map unit outline of 96 x 96 um gives 54.6% at the slice's
        cell density, against 52%.
      - minor
      - Both outlines are derived from one cell density. The route map unit is
        98 x 98 um.
-     - utilization check of the floorplan in CI
+     - floorplan check in CI (utilization), ``runs/``
    * - B5
      - The plan counted 1,068 bank inputs (outputs included, the true figure
        is 552) and 10 cycles of capture and synchronization (about 12 with the
@@ -168,7 +172,7 @@ model``.
      - ``route_hold`` closes the enqueue ports and drains the accepted
        enqueues through classification before the first beat. ``plan_close``
        comes with the last beat, and the enqueue ports open after it.
-     - message model, ``enq_window``
+     - message model (fails without ``route_hold``), ``enq_window``
    * - S2
      - A dequeue can overtake an accepted enqueue of its cell that waits for
        a busy bank. The enqueue then writes the full mask, and a destination
@@ -177,8 +181,9 @@ model``.
      - A dequeue waits for any accepted, unwritten enqueue of its cell. If that
        enqueue is moved on arrival, the dequeue's mask is removed from its
        moved mask.
-     - slice pipeline model, ``deq_collide`` (same-cycle enqueue and dequeue
-       of one cell while its bank is busy), random seeds 1 and 2
+     - slice pipeline model (fails without the dequeue-behind-enqueue wait),
+       MC4, MC7, ``deq_collide`` (same-cycle enqueue and dequeue of one cell
+       while its bank is busy), ``random`` seeds 1 and 2
    * - S3
      - The next plan's broadcast overwrites the group masks that list entries
        of the previous plan still need, so their copies go to the wrong links.
@@ -202,3 +207,55 @@ model``.
      - A plan with no groups updates the map and the stranded set, skips the
        sweep and the route phase, and completes.
      - ``stranded`` (a plan with no alternates), message model
+   * - MC1
+     - The QM keeps a failed link in its routes. The link recovers before
+       the route beats, a new cell is routed on it, and the plan also returns
+       that destination on the alternate, so it is sent twice.
+     - serious
+     - QM obligation: a failed link leaves the routes at once, and a
+       destination without a route stays owed (Interface, QM obligations).
+     - message model
+   * - MC2
+     - An alternate fails and recovers before the QM takes its copy. The
+       next plan returns the destination again, since the route port carries
+       no plan number.
+     - serious
+     - Link layer and QM obligation: a failed link carries no copy until its
+       plan has completed (Integration notes, Link layer and queue manager).
+     - message model
+   * - MC3
+     - An alternate goes down before its route beat is taken. The beat routes
+       a destination to it again, and after the link returns the replan of
+       the stranded set sends the destination a second time.
+     - serious
+     - QM obligation: a beat for a link that is down gives no route.
+     - message model
+   * - MC4
+     - Base revision. A stale read of a free cell is replayed after the
+       cell's new enqueue was moved on arrival, and the destination is
+       returned twice.
+     - serious
+     - One re-read slot per cell, and no move while a re-read of the cell is
+       pending (Specification, Slice).
+     - slice pipeline model (base), ``enq_window``, ``deq_collide``
+   * - MC5
+     - ECO revision. Two dequeues of one cell are open at a sweep read and
+       only one mask is cleared, so a dequeued destination is returned.
+     - serious
+     - The ECO clears the mask of every open dequeue, with one hit flag for
+       each of the two (Specification, The ECO).
+     - slice pipeline model (ECO)
+   * - MC6
+     - ``init_done`` rises when the last initialisation writes are issued,
+       and a request can meet an entry that is not yet zero.
+     - serious
+     - No request reaches a bank before initialisation has landed.
+     - slice pipeline model, ``fabric_reset`` (ports open 260 cycles after
+       the release)
+   * - MC7
+     - A dequeue of a recycled cell passes the held enqueue of that cell,
+       reads the old residue, and the enqueue overwrites its write-back.
+     - serious
+     - Each port register carries an age, and the younger request of a cell
+       waits (Specification, Slice).
+     - slice pipeline model, ``deq_collide``
