@@ -143,7 +143,11 @@ module lfe_route_map_table
         reach_wdata = reach_rdata[REACH_LINKS*b +: REACH_LINKS];
       end
     end
-    reach_wdata[32*word_q[0] +: 32] = wdata_q;
+    for (int w = 0; w < REACH_LINKS / 32; w++) begin
+      if (word_q[0] == 1'(w)) begin
+        reach_wdata[32*w +: 32] = wdata_q;
+      end
+    end
   end
 
   // response
