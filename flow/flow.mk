@@ -35,7 +35,7 @@ SLICE_OUTLINE = --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	--netlist $(SYNTH_ROOT)/lfe_slice/lfe_slice.v --utilization 0.50 --aspect 2 --min-core 57 172
 MAP_OUTLINE = --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	--netlist $(SYNTH_ROOT)/lfe_route_map/lfe_route_map.v --utilization 0.52 --aspect 1 --min-core 96 96
-TOP_OUTLINE = --lef $(FLOW_BUILD)/views/lfe_slice.lef $(FLOW_BUILD)/views/lfe_route_map.lef --top
+TOP_OUTLINE = --lef $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef --top
 
 # levels
 .PHONY: place place-slice place-route-map place-top gpl-slice gpl-route-map gpl-top
@@ -68,17 +68,15 @@ gpl-slice gpl-route-map gpl-top:
 %/3_3_place_gp.def: %/3_3_place_gp.odb
 	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl
 
-# partition views for the top, one corner a session
-VIEWS = $(FLOW_BUILD)/views
+# partition views for the top and its sign-off, one corner a session
 .PHONY: views
-views: $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
+views: $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
 
 define views_rule
-$(VIEWS)/$(1).lef: $(call results,$(1))/3_place.odb
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(call results,$(1))/1_2_yosys.sdc > $(VIEWS)/$(1).sdc
-	for corner in slow fast; do \
-		LFE_SDC_VIEW=1 LEVEL=$(1) CORNER=$$$$corner ODB=$$< SDC=$(VIEWS)/$(1).sdc VIEWS=$(VIEWS) \
+$(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/3_place.odb
+	grep -v set_driving_cell $(call results,$(1))/1_2_yosys.sdc > $(FLOW_BUILD)/$(1)/views.sdc
+	for corner in slow typical fast; do \
+		LFE_SDC_VIEW=1 LEVEL=$(1) CORNER=$$$$corner ODB=$$< SDC=$(FLOW_BUILD)/$(1)/views.sdc VIEWS=$(FLOW_BUILD)/$(1) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_views.tcl || exit 1; \
 	done
 endef
@@ -93,15 +91,18 @@ place-timing:
 		echo "$$level: $$(head -2 $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/place_timing.rpt | tr '\n' ' ')"; \
 	done
 
-# pictures of the placed levels
+# pictures of the placed levels, drawn fine enough to show the cells and then scaled down
 IMAGES = $(PROJECT_DIR)/doc/images
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 PICTURE_LEFS_lfe_slice = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 PICTURE_LEFS_lfe_route_map = $(PICTURE_LEFS_lfe_slice) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-PICTURE_LEFS_lfe_top = $(TECH_LEF) $(CELL_LEFS) $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
-PICTURE_RESOLUTION_lfe_slice = 0.3
-PICTURE_RESOLUTION_lfe_route_map = 0.2
-PICTURE_RESOLUTION_lfe_top = 0.6
+PICTURE_LEFS_lfe_top = $(TECH_LEF) $(CELL_LEFS) $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
+PICTURE_RESOLUTION_lfe_slice = 0.1
+PICTURE_RESOLUTION_lfe_route_map = 0.1
+PICTURE_RESOLUTION_lfe_top = 0.15
+PICTURE_WIDTH_lfe_slice = 400
+PICTURE_WIDTH_lfe_route_map = 500
+PICTURE_WIDTH_lfe_top = 900
 
 .PHONY: picture
 picture: $(foreach level,lfe_slice lfe_route_map lfe_top,$(IMAGES)/$(level)_placed.png)
@@ -110,15 +111,17 @@ define picture_rule
 $(IMAGES)/$(1)_placed.png: $(call results,$(1))/3_place.def
 	mkdir -p $(IMAGES)
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $$< > $(FLOW_BUILD)/$(1)/picture.def
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS_$(1))" DEF=$(FLOW_BUILD)/$(1)/picture.def PNG=$$@ \
-		RESOLUTION=$(PICTURE_RESOLUTION_$(1)) openroad -no_init -exit $(FLOW_MK_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS_$(1))" DEF=$(FLOW_BUILD)/$(1)/picture.def \
+		PNG=$(FLOW_BUILD)/$(1)/picture.png RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+		openroad -no_init -exit $(FLOW_MK_DIR)/scripts/picture.tcl
+	convert $(FLOW_BUILD)/$(1)/picture.png -resize $(PICTURE_WIDTH_$(1))x -colors 64 $$@
 endef
 $(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call picture_rule,$(level))))
 
 # floorplan and scan targets on the placed levels
 CHECK_LEFS_lfe_slice = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CHECK_LEFS_lfe_route_map = $(CHECK_LEFS_lfe_slice) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-CHECK_LEFS_lfe_top = $(CELL_LEFS) $(VIEWS)/lfe_slice.lef $(VIEWS)/lfe_route_map.lef
+CHECK_LEFS_lfe_top = $(CELL_LEFS) $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
 check_floorplan = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) \
 	--def $(call results,$(1))/3_place.def --netlist $(call results,$(1))/1_2_yosys.v \
 	--settings $(FLOW_BUILD)/$(1)/variables.txt --lef $(CHECK_LEFS_$(1))

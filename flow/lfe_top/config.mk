@@ -1,10 +1,9 @@
 export DESIGN_NAME = lfe_top
 export DESIGN_NICKNAME = lfe_top
 
-PARTITION_VIEWS = $(FLOW_BUILD)/views
-MACRO_LEFS = $(PARTITION_VIEWS)/lfe_slice.lef $(PARTITION_VIEWS)/lfe_route_map.lef
-MACRO_SLOW_LIBS = $(PARTITION_VIEWS)/lfe_slice_slow.lib $(PARTITION_VIEWS)/lfe_route_map_slow.lib
-MACRO_FAST_LIBS = $(PARTITION_VIEWS)/lfe_slice_fast.lib $(PARTITION_VIEWS)/lfe_route_map_fast.lib
+MACRO_LEFS = $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
+MACRO_SLOW_LIBS = $(FLOW_BUILD)/lfe_slice/lfe_slice_slow.lib $(FLOW_BUILD)/lfe_route_map/lfe_route_map_slow.lib
+MACRO_FAST_LIBS = $(FLOW_BUILD)/lfe_slice/lfe_slice_fast.lib $(FLOW_BUILD)/lfe_route_map/lfe_route_map_fast.lib
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 

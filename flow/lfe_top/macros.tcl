@@ -18,3 +18,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+source $::env(FLOW_DIR)/lfe_top/regions.tcl

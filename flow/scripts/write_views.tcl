@@ -1,6 +1,6 @@
 read_db $::env(ODB)
 set platform $::env(PLATFORM_DIR)
-set corner [dict get {slow SS fast FF} $::env(CORNER)]
+set corner [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 foreach vt {RVT LVT SLVT} {
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2201*.lib* \
                      $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_211120.lib.gz] {
