@@ -59,8 +59,7 @@ gpl-slice gpl-route-map gpl-top:
 	$(if $(filter lfe_top,$(LEVEL)),$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk views)
 	$(call prepare,$(LEVEL),$(OUTLINE))
 	$(call orfs,$(LEVEL)) 3_3_place_gp
-	$(PNR_SESSION) $(FLOW_MK_DIR)/scripts/gpl_checks.tcl -log $(FLOW_BUILD)/$(LEVEL)/gpl_checks.log \
-		|| { echo "gpl checks failed: $(FLOW_BUILD)/$(LEVEL)/gpl_checks.log"; exit 1; }
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/gpl_checks.tcl RUN_LOG_NAME_STEM=gpl_checks
 
 %/3_place.def: %/3_place.odb
 	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl

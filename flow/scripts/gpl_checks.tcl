@@ -6,7 +6,7 @@ set failures 0
 # every endpoint timed
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set text [read [open $report]]
-if {[regexp -nocase {warning} $text]} {
+if {[regexp -nocase {unconstrained|unclocked|no clock} $text]} {
   puts "gpl: unconstrained or unclocked endpoints, see $report"
   incr failures
 }

@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one run of a level through placement (``make place``). Setup figures are
+taken at the slow corner (SS, 0.63 V, 100 C) after detailed placement, with ideal
+clocks and placement parasitics, from the report of ``make place-timing``. Hold before
+the clock tree is not judged and is left out. Global routing and detailed routing were
+not run, so no overflow or DRC count exists yet. Utilization is given at the start
+(synthesized cells and macros over the core) and after placement (scan flops, taps and
+repair buffers included). The SRAM views are typical only, with the constraints'
+derate, so every figure that crosses a bank is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization (%)
+     - die (um)
+     - record
+   * - place-01
+     - slice
+     - 3_place
+     - +43.3
+     - 0
+     - not run
+     - not run
+     - 23,236
+     - 49.6 / 53.4
+     - 95.04 x 187.92
+     - `<place-01.rst>`_
+   * - place-01
+     - route map unit
+     - 3_place
+     - +5.9
+     - 0
+     - not run
+     - not run
+     - 21,045
+     - 51.4 / 56.8
+     - 100.66 x 101.52
+     - `<place-01.rst>`_
+   * - place-01
+     - top
+     - 3_place
+     - -348.2
+     - -9,285
+     - not run
+     - not run
+     - 23,410
+     - n/a / 60.8
+     - 436.32 x 319.68
+     - `<place-01.rst>`_
+   * - place-02
+     - slice
+     - 3_place
+     - +34.6
+     - 0
+     - not run
+     - not run
+     - 23,267
+     - 49.6 / 53.4
+     - 95.04 x 187.92
+     - `<place-02.rst>`_
+   * - place-02
+     - route map unit
+     - 3_place
+     - +5.9
+     - 0
+     - not run
+     - not run
+     - 21,045
+     - 51.4 / 56.8
+     - 100.66 x 101.52
+     - `<place-02.rst>`_
+   * - place-02
+     - top
+     - 3_place
+     - -497.7
+     - -12,466
+     - not run
+     - not run
+     - 23,420
+     - n/a / 60.8
+     - 436.32 x 319.68
+     - `<place-02.rst>`_
+   * - place-03
+     - top
+     - 3_place
+     - -569.7
+     - -17,428
+     - not run
+     - not run
+     - not recorded
+     - n/a / 60.8
+     - 436.32 x 319.68
+     - `<place-03.rst>`_
+   * - place-04
+     - top
+     - 3_place
+     - -493.7
+     - -12,449
+     - not run
+     - not run
+     - 23,719
+     - n/a / 60.8
+     - 436.32 x 319.68
+     - `<place-03.rst>`_
