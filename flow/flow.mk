@@ -49,6 +49,11 @@ place-top gpl-top: LEVEL = lfe_top
 place-top gpl-top: OUTLINE = $(TOP_OUTLINE)
 place-top gpl-top: place-slice place-route-map
 
+# netlists: synthesized first where the including makefile knows how
+place-slice gpl-slice: $(SYNTH_ROOT)/lfe_slice/lfe_slice.v
+place-route-map gpl-route-map: $(SYNTH_ROOT)/lfe_route_map/lfe_route_map.v
+place-top gpl-top: $(SYNTH_ROOT)/lfe_top/lfe_top.v
+
 place-slice place-route-map place-top:
 	$(if $(filter lfe_top,$(LEVEL)),$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk views)
 	$(call prepare,$(LEVEL),$(OUTLINE))
@@ -125,7 +130,7 @@ check_floorplan = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level $(
 	--def $(call results,$(1))/3_place.def --netlist $(call results,$(1))/1_2_yosys.v \
 	--settings $(FLOW_BUILD)/$(1)/variables.txt --lef $(CHECK_LEFS_$(1))
 
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-gpl check-floorplan-bad
 check-floorplan:
 	$(call check_floorplan,lfe_slice)
 	$(call check_floorplan,lfe_route_map)
@@ -133,6 +138,12 @@ check-floorplan:
 
 check-floorplan-slice:
 	$(call check_floorplan,lfe_slice)
+
+# the slice after global placement, as far as the flow goes on every landing
+check-floorplan-gpl: $(call results,lfe_slice)/3_3_place_gp.def
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level lfe_slice --global-placement \
+		--def $< --netlist $(call results,lfe_slice)/1_2_yosys.v \
+		--settings $(FLOW_BUILD)/lfe_slice/variables.txt --lef $(CHECK_LEFS_lfe_slice)
 
 # the check must fail on a floorplan with faults of every kind
 BAD_FLOORPLAN = $(PROJECT_DIR)/tests/cases/floorplan_bad

@@ -377,6 +377,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--global-placement", action="store_true",
+                        help="a placement before legalization: halos and ECO room are judged later")
     args = parser.parse_args()
 
     lef = Lef(args.lef)
@@ -384,9 +386,12 @@ def main():
     settings = read_settings(args.settings)
     checker = Checker(args.level, design, lef, settings)
     checker.utilization(args.netlist)
-    checker.keepouts()
+    if args.global_placement:
+        print("keep-outs and ECO room: judged only once the cells are legalized")
+    else:
+        checker.keepouts()
+        checker.eco_room()
     checker.orientations()
-    checker.eco_room()
     checker.pin_sides()
     checker.layers()
     checker.channels()
