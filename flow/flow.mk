@@ -16,11 +16,14 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 # DFFHQx4 has no scan twin, and SLVT is kept for synthesis to spend.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC* *_SL
 
+# ORFS goes by dates; the project's own inputs are held old here and judged by content in refresh.py
+FLOW_INPUTS = $(wildcard $(FLOW_MK_DIR)/*/*.tcl $(PROJECT_DIR)/constraints/*.sdc \
+	$(foreach level,lfe_slice lfe_route_map,$(FLOW_BUILD)/$(level)/$(level).lef $(FLOW_BUILD)/$(level)/$(level)_*.lib))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $(addprefix -o ,$(FLOW_INPUTS))
 
 # outline from the netlist, then drop every saved stage whose inputs changed
 define prepare

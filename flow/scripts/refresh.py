@@ -77,9 +77,11 @@ def file_digest(path, seen):
 
 
 def value_digest(value):
+    """A setting and the content of the project's files that it names; the kit's are fixed."""
     parts = [value.encode()]
     for word in value.split():
-        if word.startswith("/") and Path(word).is_file() and not word.endswith((".lib", ".lef", ".gz", ".gds")):
+        kit_view = word.endswith((".lib", ".lef", ".gz", ".gds")) and not word.startswith(FLOW_BUILD)
+        if word.startswith("/") and Path(word).is_file() and not kit_view:
             parts.append(file_digest(word, set()))
     return hashlib.sha256(b"\0".join(parts)).hexdigest()
 
@@ -94,7 +96,7 @@ def copy_if_changed(source, target):
 
 
 def main():
-    global FLOW_DIR
+    global FLOW_DIR, FLOW_BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--vars", required=True)
     parser.add_argument("--results", required=True)
@@ -102,6 +104,7 @@ def main():
 
     values = read_vars(args.vars)
     FLOW_DIR = values["FLOW_DIR"]
+    FLOW_BUILD = str(Path(args.results).absolute().parents[4])
     stages = yaml.safe_load(Path(values["SCRIPTS_DIR"], "variables.yaml").read_text())
     results = Path(args.results)
     results.mkdir(parents=True, exist_ok=True)
