@@ -52,10 +52,11 @@ place-top gpl-top: LEVEL = lfe_top
 place-top gpl-top: OUTLINE = $(TOP_OUTLINE)
 place-top gpl-top: place-slice place-route-map
 
-# netlists: synthesized first where the including makefile knows how
-place-slice gpl-slice: $(SYNTH_ROOT)/lfe_slice/lfe_slice.v
-place-route-map gpl-route-map: $(SYNTH_ROOT)/lfe_route_map/lfe_route_map.v
-place-top gpl-top: $(SYNTH_ROOT)/lfe_top/lfe_top.v
+# netlists: synthesized first where the including makefile knows how, by its relative names
+SYNTH_NAME = $(patsubst $(CURDIR)/%,%,$(SYNTH_ROOT))
+place-slice gpl-slice: $(SYNTH_NAME)/lfe_slice/lfe_slice.v
+place-route-map gpl-route-map: $(SYNTH_NAME)/lfe_route_map/lfe_route_map.v
+place-top gpl-top: $(SYNTH_NAME)/lfe_top/lfe_top.v
 
 place-slice place-route-map place-top:
 	$(if $(filter lfe_top,$(LEVEL)),$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk views)
