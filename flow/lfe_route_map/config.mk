@@ -7,11 +7,8 @@ MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# floorplan
-export CORE_UTILIZATION_TARGET = 52
-export SCAN_CHAINS = clk:0-7
-
 # placement
+export SCAN_CHAINS = clk:0-7
 export PLACE_DENSITY = 0.64
 
 # routing

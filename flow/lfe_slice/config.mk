@@ -7,12 +7,9 @@ MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# floorplan
-export CORE_UTILIZATION_TARGET = 50
+# placement
 export SCAN_CHAINS = clk:0-11
 export ECO_ROOM_CELLS = u_read.r_* u_dequeue.deq_mask* u_dequeue.w_mask*
-
-# placement
 export PLACE_DENSITY = 0.62
 
 # routing

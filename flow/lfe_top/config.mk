@@ -9,10 +9,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
 export PDN_TCL = $(FLOW_DIR)/lfe_top/pdn.tcl
-export SCAN_CHAINS = clk:56-62 ref_clk:63
-export SCAN_SYNC_FIRST_STAGES = *sync.stage?0?*
 
 # placement
+export SCAN_CHAINS = clk:56-62 ref_clk:63
+export SCAN_SYNC_FIRST_STAGES = *sync.stage?0?*
 export PLACE_DENSITY = 0.50
 
 # routing

@@ -44,9 +44,6 @@ STEP_VARIABLES = {
     "ECO_ROOM_CELLS": "3_5_place_dp",
 }
 
-# the project's own settings that no step reads
-CHECK_ONLY = {"CORE_UTILIZATION_TARGET"}
-
 # variables that name no input of a step
 IGNORED_PREFIXES = ("RESULTS_",)
 IGNORED = {"NUM_CORES", "FLOW_VARIABLES", "RESULTS_ODB", "MAKECMDGOALS", "COMMAND_LINE_ARGS", "SUB_MAKE",
@@ -120,7 +117,7 @@ def main():
     inputs["1_synth"].append("netlist=" + hashlib.sha256((results / "1_2_yosys.v").read_bytes()).hexdigest())
     inputs["1_synth"].append("sdc=" + hashlib.sha256((results / "1_2_yosys.sdc").read_bytes()).hexdigest())
     for name, value in sorted(values.items()):
-        if name in IGNORED or name in CHECK_ONLY or name.startswith(IGNORED_PREFIXES):
+        if name in IGNORED or name.startswith(IGNORED_PREFIXES):
             continue
         if name in STEP_VARIABLES:
             steps = [STEP_VARIABLES[name]]
