@@ -112,3 +112,36 @@ derate, so every figure that crosses a bank is an estimate.
      - n/a / 60.8
      - 436.32 x 319.68
      - `<place-03.rst>`_
+   * - place-05
+     - slice
+     - 3_place
+     - +34.0
+     - 0
+     - not run
+     - not run
+     - 23,267
+     - 49.6 / 53.4
+     - 95.04 x 187.92
+     - `<place-05.rst>`_
+   * - place-05
+     - route map unit
+     - 3_place
+     - +5.7
+     - 0
+     - not run
+     - not run
+     - 21,045
+     - 51.4 / 56.8
+     - 100.66 x 101.52
+     - `<place-05.rst>`_
+   * - place-05
+     - top
+     - 3_place
+     - -387.1
+     - -11,946
+     - not run
+     - not run
+     - 23,629
+     - n/a / 60.8
+     - 436.32 x 319.68
+     - `<place-05.rst>`_
