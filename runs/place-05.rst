@@ -32,7 +32,8 @@ unit +5.7 ps). The top's worst slack went from -493.7 ps to -387.1 ps.
 The AHB read path is now the only large miss (223 ps of logic, 377 ps of buffers over
 117 um, after 510 ps outside). The reset gating of the queue-manager outputs runs from
 the reset pin at the south centre to slice 0's pins 190 um west, through 377 ps of
-buffers, against 561 ps left after the 380 ps output budget. No timing repair runs
-before the clock tree in this flow, so both figures are before any repair.
+buffers, against 561 ps left after the 380 ps output budget. Before the clock tree the
+flow repairs timing only by sizing (at the floorplan), so both figures are before any
+buffering for timing.
 
 Not run: clock tree, routing, hold, the shift mode.
