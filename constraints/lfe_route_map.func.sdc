@@ -35,7 +35,8 @@ set_output_delay {*}$fabric -max 450 $top_outputs
 set_output_delay {*}$fabric -min 0 $top_outputs
 
 # scan chain ends
-set_input_delay {*}$fabric -max 450 [get_ports scan_in*]
+# scan ports carry data only in shift; the top's wire to its east edge takes the rest of the cycle
+set_input_delay {*}$fabric -max 200 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 450 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 200 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]

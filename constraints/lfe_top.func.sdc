@@ -44,10 +44,18 @@ set_output_delay {*}$fabric -max 510 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # scan chain ends
-set_input_delay {*}$fabric -max 250 [get_ports scan_in*]
+# scan ports carry data only in shift, so here they keep their checks with a token 10 ps outside
+# and the whole cycle goes to the 500 um from the east edge to a slice
+set_input_delay {*}$fabric -max 10 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 250 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 10 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+
+# chain 63 holds the ref_clk domain, so its ends move to that clock
+set_input_delay {*}$reference -max 10 [get_ports {scan_in[63]}]
+set_input_delay {*}$reference -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$reference -max 10 [get_ports {scan_out[63]}]
+set_output_delay {*}$reference -min 0 [get_ports {scan_out[63]}]
 
 # link-down inputs
 set_input_delay {*}$reference -max 2900 [get_ports link_down*]

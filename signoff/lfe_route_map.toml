@@ -63,12 +63,12 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "*"

@@ -43,12 +43,12 @@ reason = "scan flops replace plain ones after the floorplan and the chains are s
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "*"
