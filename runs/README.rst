@@ -145,3 +145,14 @@ derate, so every figure that crosses a bank is an estimate.
      - n/a / 60.8
      - 436.32 x 319.68
      - `<place-05.rst>`_
+   * - place-06
+     - slice (20 list entries)
+     - 3_place
+     - +11.5
+     - 0
+     - not run
+     - not run
+     - 25,929
+     - 49.5 / 53.8
+     - 96.34 x 192.24
+     - `<place-06.rst>`_
