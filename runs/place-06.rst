@@ -30,7 +30,9 @@ the next netlists land.
 
 The outline follows the netlist by the 50% rule, so the floorplan scripts needed no
 change, and the floorplan check passes (49.5% from the netlist, 33.7% free beside the
-ECO registers). The top grows to about 441 x 324 um with these slices. The 23 ps lost
-go to the list's compare and update, which is four entries wider.
+ECO registers). The top grows to about 441 x 324 um with these slices. The worst path
+is the same at both sizes, the bank arbiter's from the enqueue hold register
+(``u_enq_port.h_valid``) to the sweep slot and the bank address registers. Its buffers
+grew from 124 ps to 156 ps with the larger channel, which is most of the 23 ps lost.
 
 Not run: the top on this slice, clock tree, routing.
