@@ -194,10 +194,11 @@ chapter 2 that are listed above. A transfer starts when ``ahb_hsel``,
 alike). Only word transfers are supported (``ahb_hsize`` = 3'b010 with
 ``ahb_haddr[1:0]`` = 0).
 
-* A register access has no wait state. Read data is sampled at the end of
-  the address phase and driven from a register in the data phase. A read of
-  CTRL or STATUS whose address phase is the data phase of a CTRL write
-  returns the ENABLE being written.
+* A register write has no wait state. A register read has exactly one wait
+  state. The register is sampled at the end of that wait state and its data
+  is driven from a register in the next cycle, which ends the data phase. A
+  read of CTRL or STATUS whose address phase is the data phase of a CTRL
+  write therefore returns the ENABLE being written.
 * A table access has wait states until the route map unit has completed it,
   and longer while a plan is being built.
 * A transfer of another size, a misaligned transfer or one to an unmapped
@@ -277,7 +278,8 @@ starts a plan only when the stranded set is not empty.
 
 PLAN_BUSY is high from the start of a plan until PLAN_COUNT has been
 incremented, one cycle after the plan is complete. PLAN_COUNT counts plans
-with no groups as well. LINK_DOWN shows the levels held by the fabric side.
+with no groups as well. STRANDED_COUNT trails the stranded set, as STRANDED
+shows it, by 3 cycles. LINK_DOWN shows the levels held by the fabric side.
 They read as up after a fabric reset until the first synchronized levels
 arrive, and stay unchanged while the reference clock domain is in reset.
 

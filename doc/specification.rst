@@ -474,11 +474,22 @@ AHB-Lite slave
 --------------
 
 The slave holds CTRL and the status registers and forwards table accesses to
-the route map unit. It runs on ``clk``. Register reads are sampled at the end
-of the address phase, so that ``ahb_hrdata`` comes from a register, and a
-CTRL write in its data phase is forwarded to a read of CTRL or STATUS in the
-next address phase. A table access raises ``tbl_valid`` in its first data
-phase cycle and holds ``ahb_hreadyout`` low until ``tbl_done`` returns.
+the route map unit. It runs on ``clk``, and all its registers are placed at
+the west pins. The address phase is registered there, and only the two decodes
+that the first data phase cycle needs, a register write and an error, are
+taken from the bus itself. A register read holds ``ahb_hreadyout`` low for one
+cycle, which gives the read multiplexer a whole cycle to bring the status word
+from across the top into the ``ahb_hrdata`` register. A CTRL write has updated
+ENABLE by then, so no forwarding is needed. A table access raises
+``tbl_valid`` in its first data phase cycle and holds ``ahb_hreadyout`` low
+until ``tbl_done`` returns.
+
+PLAN_COUNT is kept as two 16-bit halves. The carry into the upper half comes
+from a flag that shows the lower half is all ones, registered in the cycle
+after the lower half changes. Plans complete many cycles apart, so both
+halves step at the same edge and the count is exact. STRANDED_COUNT is
+summed in three register stages (16-bit counts, their pairs, the total),
+which puts it 3 cycles behind the stranded set.
 
 The top gates every QM ready and valid (``qmN_enq_ready``,
 ``qmN_deq_ready``, ``qmN_ret_valid`` and ``qm_route_valid``) with the output

@@ -43,44 +43,69 @@ module lfe_top_ahb
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
   logic        transfer;
-  logic        word_access;
+  logic        bad;
+  logic        register_write;
+  logic        phase_transfer;
+  logic [15:0] phase_addr;
+  logic        phase_write;
+  logic [2:0]  phase_size;
   logic [4:0]  index;
+  logic        word_access;
   logic        register_hit;
   logic        map_hit;
-  logic        reach_hit;
-  logic        mapped;
-  logic        bad;
   logic        register_read;
-  logic        ctrl_write_accept;
-  logic        table_accept;
-  logic        error_phase;
   logic        ctrl_write;
   logic        table_start;
-  logic        enable_now;
   logic [31:0] register_value;
 
-  // address phase decode
+  function automatic logic is_register(logic [15:2] address);
+    return address[15:7] == '0 && (address[6:2] < 5'd14 || (address[6:2] >= 5'd16 && address[6:2] < 5'd22));
+  endfunction
+
+  function automatic logic is_table(logic [15:10] block, logic [4:3] word);
+    return (block[15:12] == 4'h1 && block[11:10] != 2'b11) || (block[15:12] == 4'h2 && word != 2'b11);
+  endfunction
+
+  function automatic logic is_word(logic [2:0] size, logic [1:0] offset);
+    return size == SIZE_WORD && offset == 2'b00;
+  endfunction
+
+  // address phase, decoded only as far as the first data phase cycle needs it
+  // A register write must end without a wait state and an error must answer at once, so these two are decoded
+  // from the bus. Everything else is decoded from the registered address phase in the next cycle.
   assign transfer = hsel && htrans[1] && hready;
-  assign word_access = hsize == SIZE_WORD && haddr[1:0] == 2'b00;
-  assign index = haddr[6:2];
-  assign register_hit = haddr[15:7] == '0 && (index < 5'd14 || (index >= 5'd16 && index < 5'd22));
-  assign map_hit = haddr[15:12] == 4'h1 && haddr[11:10] != 2'b11;
-  assign reach_hit = haddr[15:12] == 4'h2 && haddr[4:3] != 2'b11;
-  assign mapped = word_access && (register_hit || map_hit || reach_hit);
+  assign bad = transfer && !(is_word(hsize, haddr[1:0]) && (is_register(haddr[15:2]) || is_table(haddr[15:10], haddr[4:3])));
+  assign register_write = transfer && hwrite && is_word(hsize, haddr[1:0]) && is_register(haddr[15:2]);
 
-  assign bad = transfer && !mapped;
-  assign register_read = transfer && mapped && register_hit && !hwrite;
-  assign ctrl_write_accept = transfer && mapped && register_hit && hwrite && index == 5'd0;
-  assign table_accept = transfer && mapped && !register_hit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_transfer <= 1'b0;
+    end else begin
+      phase_transfer <= transfer;
+    end
+  end
 
-  // register reads are taken in the address phase so that hrdata leaves a flop
-  assign enable_now = ctrl_write ? hwdata[0] : enable;
+  always_ff @(posedge clk) begin
+    phase_addr <= haddr;
+    phase_write <= hwrite;
+    phase_size <= hsize;
+  end
 
+  // first data phase cycle
+  assign index = phase_addr[6:2];
+  assign word_access = is_word(phase_size, phase_addr[1:0]);
+  assign register_hit = word_access && is_register(phase_addr[15:2]);
+  assign map_hit = phase_addr[15:12] == 4'h1;
+  assign register_read = phase_transfer && register_hit && !phase_write;
+  assign ctrl_write = phase_transfer && register_hit && phase_write && index == 5'd0;
+  assign table_start = phase_transfer && word_access && is_table(phase_addr[15:10], phase_addr[4:3]);
+
+  // register reads take this cycle as a wait state, so the read mux has a whole cycle to reach hrdata
   always_comb begin
     register_value = '0;
     case (index)
-      5'd0: register_value = {31'b0, enable_now};
-      5'd1: register_value = {29'b0, enable_now, plan_busy, init_done};
+      5'd0: register_value = {31'b0, enable};
+      5'd1: register_value = {29'b0, enable, plan_busy, init_done};
       5'd2: register_value = plan_count;
       5'd3: register_value = {24'b0, stranded_count};
       5'd4: register_value = stranded[31:0];
@@ -108,17 +133,11 @@ module lfe_top_ahb
     if (!rst_n) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      error_phase <= 1'b0;
-      ctrl_write <= 1'b0;
-      table_start <= 1'b0;
       tbl_valid <= 1'b0;
       enable <= 1'b0;
     end else begin
-      hreadyout <= !(bad || table_accept || table_start || (tbl_valid && !tbl_done));
-      hresp <= bad || error_phase;
-      error_phase <= bad;
-      ctrl_write <= ctrl_write_accept;
-      table_start <= table_accept;
+      hreadyout <= !((transfer && !register_write) || table_start || (tbl_valid && !tbl_done));
+      hresp <= bad || (hresp && !hreadyout);
       tbl_valid <= table_start || (tbl_valid && !tbl_done);
       if (ctrl_write) begin
         enable <= hwdata[0];
@@ -138,13 +157,11 @@ module lfe_top_ahb
 
   // table request, held until the route map unit answers
   always_ff @(posedge clk) begin
-    if (table_accept) begin
-      tbl_write <= hwrite;
-      tbl_region <= reach_hit;
-      tbl_row <= map_hit ? haddr[11:4] : {1'b0, haddr[11:5]};
-      tbl_word <= map_hit ? {1'b0, haddr[3:2]} : haddr[4:2];
-    end
     if (table_start) begin
+      tbl_write <= phase_write;
+      tbl_region <= !map_hit;
+      tbl_row <= map_hit ? phase_addr[11:4] : {1'b0, phase_addr[11:5]};
+      tbl_word <= map_hit ? {1'b0, phase_addr[3:2]} : phase_addr[4:2];
       tbl_wdata <= hwdata;
     end
   end

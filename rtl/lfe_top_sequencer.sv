@@ -75,6 +75,9 @@ module lfe_top_sequencer
   logic                    idle_again;
   logic                    complete;
   logic                    completed;
+  logic [15:0]             plan_count_low;
+  logic [15:0]             plan_count_high;
+  logic                    plan_count_low_full;
   logic [GROUP_W-1:0]      route_beat;
   logic [NUM_GROUPS-1:1]   group_used;
   logic [NUM_GROUPS-1:0]   group_follows;
@@ -209,17 +212,27 @@ module lfe_top_sequencer
   end
 
   // counted a cycle late to keep the group 0 check off the adder, busy covers the gap
+  // The carry into the high half comes from a flag registered a cycle after the low half changes. Plans
+  // complete many cycles apart, so the flag is always current and both halves step at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completed <= 1'b0;
-      plan_count <= '0;
+      plan_count_low <= '0;
+      plan_count_high <= '0;
+      plan_count_low_full <= 1'b0;
     end else begin
       completed <= complete;
+      plan_count_low_full <= &plan_count_low;
       if (completed) begin
-        plan_count <= plan_count + 1'b1;
+        plan_count_low <= plan_count_low + 1'b1;
+      end
+      if (completed && plan_count_low_full) begin
+        plan_count_high <= plan_count_high + 1'b1;
       end
     end
   end
+
+  assign plan_count = {plan_count_high, plan_count_low};
 
   // failed links handed to the planner
   lfe_clock_gate u_links_gate (

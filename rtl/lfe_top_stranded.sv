@@ -8,10 +8,11 @@ module lfe_top_stranded
   output logic [7:0]          stranded_count
 );
 
-  localparam int QUARTER = NUM_DEST / 4;
+  localparam int EIGHTH = NUM_DEST / 8;
 
+  logic [4:0] eighth_count [8];
+  logic [4:0] eighth_sum [8];
   logic [5:0] quarter_count [4];
-  logic [5:0] quarter_sum [4];
 
   always_ff @(posedge clk) begin
     stranded <= stranded_in;
@@ -21,18 +22,24 @@ module lfe_top_stranded
     stranded_any <= |stranded;
   end
 
-  // count in two stages
+  // count in three stages
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      quarter_sum[q] = '0;
-      for (int i = 0; i < QUARTER; i++) begin
-        quarter_sum[q] = quarter_sum[q] + 6'(stranded[q*QUARTER + i]);
+    for (int e = 0; e < 8; e++) begin
+      eighth_sum[e] = '0;
+      for (int i = 0; i < EIGHTH; i++) begin
+        eighth_sum[e] = eighth_sum[e] + 5'(stranded[e*EIGHTH + i]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    quarter_count <= quarter_sum;
+    eighth_count <= eighth_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_count[q] <= 6'(eighth_count[2*q]) + 6'(eighth_count[2*q + 1]);
+    end
   end
 
   always_ff @(posedge clk) begin
