@@ -76,6 +76,9 @@ gpl-slice gpl-route-map gpl-top:
 %/3_3_place_gp.def: %/3_3_place_gp.odb
 	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl
 
+%/3_3_place_gp.v: %/3_3_place_gp.odb
+	ODB=$< NETLIST=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_netlist.tcl
+
 # partition views for the top and its sign-off, one corner a session
 .PHONY: views
 views: $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
