@@ -71,5 +71,15 @@ early-$(1): build/synth/$(1)/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
+# the slice's constraints and taps on its globally placed layout
+.PHONY: early-def-lfe_slice
+early-def-lfe_slice: build/flow/lfe_slice/results/asap7/lfe_slice/base/3_3_place_gp.def
+	signoff run signoff/lfe_slice.toml -j 3 --early $< --out build/signoff_lfe_slice_early
+
+# every check of a landing, closing with a count of passed and failed steps
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 # placement, routing and hand-off
 -include flow/flow.mk

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($log_dir/$name.log)"
+    tail -25 "$log_dir/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  "$@" > "$log_dir/$name.log" 2>&1
+  record "$name" $?
+}
+
+# function checks of every level, beside the placement of the slice
+function_checks="lock,design,bench,mutants"
+declare -A pids
+for level in lfe_top lfe_slice lfe_route_map; do
+  signoff run "signoff/$level.toml" -j 3 --only "$function_checks" --out "build/signoff_${level}_ci" \
+    > "$log_dir/function_$level.log" 2>&1 &
+  pids[$level]=$!
+done
+
+step lint make lint
+step gpl_slice make gpl-slice
+step floorplan_slice make check-floorplan-gpl
+step floorplan_bad_case make check-floorplan-bad
+gpl_netlist=build/flow/lfe_slice/results/asap7/lfe_slice/base/3_3_place_gp.v
+step equivalence_slice make "$gpl_netlist" eq-slice NETLIST="$gpl_netlist"
+step early_slice make early-def-lfe_slice
+step synth_route_map make synth-route-map
+step synth_top make synth-top
+step early_route_map make early-lfe_route_map
+step early_top make early-lfe_top
+
+for level in lfe_top lfe_slice lfe_route_map; do
+  wait "${pids[$level]}"
+  record "function_$level" $?
+done
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
