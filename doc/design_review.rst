@@ -8,13 +8,13 @@ failure across the whole design by working concrete cases through it: ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). Only
 faults that could be shown with a failing case were kept. The plan was then
 fixed. A second round on the refined slice pipeline and sequencer found five
-more cases (S), and the model checking that followed found seven (MC). The
+more cases (S), and the model checking that followed found eight (MC). The
 table keeps every finding, its fix and the test or run that covers it.
 
 Bench runs are named by their ``+test=`` argument, and ``random`` runs with
-seeds 1 and 2. The message model and the slice pipeline model, in its base
-and ECO configurations, are described in Model checking and run by ``make
-model``. Timing and placement runs are recorded in ``runs/``.
+seeds 1 and 2. The message model and the slice pipeline model, in its base,
+ECO and slice-as-built configurations, are described in Model checking and
+run by ``make model``. Timing and placement runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,8 @@ model``. Timing and placement runs are recorded in ``runs/``.
      - serious
      - One re-read slot per cell, and no move while a re-read of the cell is
        pending (Specification, Slice).
-     - slice pipeline model (base), ``enq_window``, ``deq_collide``
+     - slice pipeline model (base, and the slice as built, which fails
+       without the rule), ``enq_window``, ``deq_collide``
    * - MC5
      - ECO revision. Two dequeues of one cell are open at a sweep read and
        only one mask is cleared, so a dequeued destination is returned.
@@ -259,3 +260,13 @@ model``. Timing and placement runs are recorded in ``runs/``.
      - Each port register carries an age, and the younger request of a cell
        waits (Specification, Slice).
      - slice pipeline model, ``deq_collide``
+   * - MC9
+     - Slice as built. A moved enqueue's re-read slot outlives plan_close,
+       the cell is enqueued again and a dequeue makes the re-read stale, so
+       the re-read returns a destination of the new cell, which the QM also
+       sends.
+     - serious
+     - Open in the RTL. Proposed: after plan_close an enqueue waits while a
+       read of its cell is pending (Model checking, Findings).
+     - slice pipeline model (slice as built, fails until the rule is in the
+       RTL, and passes with it)

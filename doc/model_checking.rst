@@ -25,9 +25,11 @@ per configuration with the counterexample trace of a failing run.
 Configurations are selected by constants at the head of each model, which
 ``make model`` rewrites in a copy: ``ECO`` (base design or ECO revision),
 ``MUTANT`` (0 for the specified design, any other value breaks exactly one
-rule), ``PROGRESS`` and ``ENQUEUES`` in the pipeline model.
+rule), and in the pipeline model ``PROGRESS``, ``ENQUEUES``, ``CELLS``,
+``RTL_REREAD`` (the slice as built) and ``ENQUEUE_WAIT`` (the rule proposed
+for MC9).
 
-.. list-table:: Last run of ``make model`` (3 min 35 s in all)
+.. list-table:: Last run of ``make model`` (8 min 5 s in all)
    :header-rows: 1
 
    * - Configuration
@@ -47,34 +49,67 @@ rule), ``PROGRESS`` and ``ENQUEUES`` in the pipeline model.
      - pass
      - 1,124,216
      - 10,254,595
-     - 81 s
+     - 98 s
    * - pipeline, ECO revision
      - pass
      - pass
      - 1,014,638
      - 9,434,767
-     - 81 s
+     - 92 s
    * - pipeline, progress (one enqueue)
      - pass
      - pass
      - 12,209
      - 107,968
-     - 4 s
+     - 5 s
+   * - pipeline, slice as built (MC9)
+     - fail
+     - fail
+     - 510,479
+     - 3,068,698
+     - 31 s
+   * - pipeline, slice as built with the MC9 wait
+     - pass
+     - pass
+     - 1,431,355
+     - 10,069,403
+     - 112 s
+   * - pipeline, slice as built with the MC9 wait, progress (one enqueue)
+     - pass
+     - pass
+     - 17,692
+     - 123,508
+     - 8 s
    * - message model without route_hold (``MUTANT=2``)
      - fail
      - fail
-     - 5,273
-     - 12,980
+     - 1,613
+     - 3,576
      - 0 s
    * - pipeline without the dequeue-behind-enqueue wait (``MUTANT=3``)
      - fail
      - fail
-     - 4,228
-     - 18,126
+     - 2,153
+     - 9,078
+     - 0 s
+   * - slice as built, enqueue moved while a re-read of its cell is pending
+       (``MUTANT=7``)
+     - fail
+     - fail
+     - 265,813
+     - 1,455,357
+     - 18 s
+   * - slice as built, sweep read of a cell whose dequeue waits in its port
+       (``MUTANT=8``)
+     - fail
+     - fail
+     - 469
+     - 1,814
      - 0 s
 
 State counts of a run on two threads vary by a few percent between runs,
-because the threads share the search.
+because the threads share the search. A failing run stops at the first error
+that a thread finds, so its count can vary by a factor of two.
 
 
 Message model
@@ -176,6 +211,54 @@ depths other than two, more than two groups, AHB-Lite and scan, and the
 physical timing of the 50 ps early bank clock.
 
 
+Slice as built
+--------------
+
+With ``RTL_REREAD`` set, the pipeline model follows the slice RTL cycle by
+cycle in place of its own move on arrival, read issue and bank order. Every
+other part of the model, the reference and the properties are unchanged, and
+the progress property is checked as before with one enqueue. The following
+parts of the RTL are modelled as built:
+
+* Each port has its P register and a hold register, with the port age and the
+  wait for a dequeue of the cell in the read, data or W stage.
+* The bank order is write-back, re-read slot, pointer, and then enqueue write
+  and dequeue read taking turns. A moved enqueue that finds no credit and the
+  pointer take turns for credits.
+* No sweep read or re-read is issued for a cell whose dequeue is in P, hold,
+  read, data or W, nor for a bank that takes a write-back, nor in a cycle in
+  which a dequeue of the cell is accepted.
+* A read is stale when it is in the bank in the L cycle of a dequeue of its
+  cell. It is dropped at L and its cell takes a re-read slot, or merges into
+  the slot that the cell already has.
+* An enqueue whose cell the pointer has passed is moved on arrival unless a
+  re-read of its cell is pending in a slot or as a stale read in R. It is
+  written to its bank and takes a list credit and a re-read slot.
+* The pointer issues only while a credit is free and the filled slots and the
+  reads in flight are fewer than the slots. Credits are taken a cycle late,
+  an empty entry returns its credit a cycle late, and a merged stale read
+  returns its own.
+* The list keeps entries emptied by dequeues until they reach the head, and
+  the head gives no copy in the L cycle of a dequeue of its cell. The return
+  register withholds a copy of the cell of a dequeue in its L cycle.
+* ``sweep_done`` ignores the re-reads of moved enqueues.
+
+The slot count is scaled with the list to two slots. The RTL's own checks
+become assertions: a stale read or a moved enqueue that finds no free slot,
+both taking the same slot, a credit returned twice, and a list entry written
+without a credit. To finish within five minutes the configuration runs with
+three cells (cells 0 and 2 share bank 0), so requests still meet on one cell
+and on one bank. With four cells the run with the MC9 wait passed with
+3,042,872 states in 316 s. The initialisation timing is the model's own, one
+cycle later than the RTL's, and the ECO is not modelled for the slice as
+built.
+
+The slice as built fails with MC9 (see Findings). With ``ENQUEUE_WAIT``, the
+rule proposed for MC9, every property holds, including progress. The RTL has
+not been changed, so ``make model`` expects the slice as built to fail until
+it takes the rule.
+
+
 Decisions made while writing the models
 =======================================
 
@@ -205,9 +288,10 @@ takes two of the other choices differently, both within what Interface leaves
 free. Its bank order is write-back, re-read slots, pointer, and then enqueue
 write and dequeue read in turn. An enqueue moved on arrival is written to its
 bank and read back through a re-read slot, so L takes one entry a cycle, and a
-dequeue behind that enqueue reaches the bank before the re-read. The models
-checked their own choices only, and the specification describes the slice as
-built.
+dequeue behind that enqueue reaches the bank before the re-read. The
+specification describes the slice as built, and the slice-as-built
+configuration of the pipeline model checks these choices (see Slice as
+built).
 
 
 Findings
@@ -292,6 +376,19 @@ plan.
      - Each port register holds an age bit (enqueue behind a dequeue of its
        cell, dequeue behind an enqueue of its cell), and the younger request
        always waits for the older one.
+   * - MC9
+     - Pipeline, slice as built, plan 2. An enqueue of cell 0 is moved on
+       arrival and its re-read slot waits behind two dequeues that empty the
+       cell. The last route beat is taken and plan_close reopens the enqueue
+       port while the slot is still filled. A new enqueue of cell 0 is
+       accepted as the slot's re-read reaches the bank, and a dequeue of the
+       new cell makes that re-read stale, so the cell takes a slot again. The
+       next re-read finds the new residue, and destination 1 of a cell
+       enqueued after plan_close is returned although the QM routes it by
+       the new routes.
+     - Proposed, not yet in the RTL: after plan_close an enqueue waits in
+       its port while a read of its cell is in a slot, at the bank or in R.
+       The old cell is free, so that read finds nothing to move.
 
 Two more counterexamples came from faults of the model alone: a read of an
 unset pulse in the message model's pulse queue, and a route beat read from an
@@ -359,6 +456,18 @@ fails. The runs used before the last edits of each model give the following.
      - ECO clears both open dequeue masks (MC5)
      - returned destination already dequeued
      - 2,465
+   * - pipeline, slice as built
+     - no move while a re-read of the cell is pending
+     - destination returned twice
+     - 265,813
+   * - pipeline, slice as built
+     - no read of a cell whose dequeue is in P or hold
+     - returned destination already dequeued
+     - 469
+   * - pipeline, slice as built
+     - enqueue after plan_close waits for the reads of its cell (MC9)
+     - returned destination not moved by this plan
+     - 510,479
 
 
 Bench cases
@@ -367,7 +476,7 @@ Bench cases
 Each counterexample above is specified as a directed case of the top-level
 testbench. The slice cases are run on slice 0 with the plan of the model (two
 alternates, one destination each) unless stated otherwise. The testbench does
-not run them as written. The nearest runs are ``enq_window`` (MC1, MC4),
+not run them as written. The nearest runs are ``enq_window`` (MC1, MC4, MC9),
 ``deq_collide`` (MC7), ``fabric_reset`` (MC6), and ``stranded`` and
 ``multi_plan`` (MC8).
 
@@ -422,6 +531,17 @@ not run them as written. The nearest runs are ``enq_window`` (MC1, MC4),
        the enqueue is accepted.
      - The enqueue is written after the old write-back and the new dequeue
        after the enqueue. The residue of c ends with destination 1 only.
+   * - MC9
+     - Both destinations in group 0. Cycle n: the enqueue (c, both
+       destinations) is granted behind the pointer and moved on arrival.
+       Cycles n and n+5: dequeues (c, destination 0) and (c, destination
+       1) are accepted, the second write-back landing at edge n+11.
+       plan_close takes effect at edge n+10. Cycle n+10: the enqueue (c,
+       both destinations) is presented and the re-read of c is issued.
+       Cycle n+11: dequeue (c, destination 0) is accepted.
+     - No copy of c after plan_close. The residue of c ends with destination
+       1 only. The slice as built returns (c, group 0, destination 1) at
+       edge n+21.
    * - MC8
      - A plan whose failed link leaves every destination stranded, then a
        second fault while ``ret_ready`` is held low during the first plan's

@@ -15,6 +15,12 @@ const
   -- false is the base design, true the ECO revision
   ECO: false;
 
+  -- true replaces the move on arrival, the read issue and the bank order by those of the slice as built
+  RTL_REREAD: false;
+  SLOTS: 2;
+  -- true holds an enqueue after plan_close while a read of its cell is pending (the MC9 fix)
+  ENQUEUE_WAIT: false;
+
   -- 0 runs the design as specified, any other value breaks one rule
   MUTANT: 0;
 
@@ -28,6 +34,8 @@ type
   fill_t: 0..LIST_DEPTH;
   pointer_t: 0..CELLS;
   init_t: 0..DEPTH;
+  reread_t: 0..SLOTS-1;
+  ahead_t: 0..2;
   plan_count_t: 0..PLANS;
 
   -- 0 presents nothing new, an enqueue k presents cell k-1 with every destination,
@@ -66,6 +74,7 @@ type
     data: mask_t;
     mask: mask_t;
     dropped: boolean;
+    from_sweep: boolean;
   end;
 
   read_t: record
@@ -76,6 +85,7 @@ type
     stale: boolean;
     dequeued: mask_t;
     dropped: boolean;
+    from_sweep: boolean;
   end;
 
   sweep_t: record
@@ -85,6 +95,22 @@ type
     stale: boolean;
     dequeued: mask_t;
     dropped: boolean;
+    from_sweep: boolean;
+  end;
+
+  -- P or hold register of the slice as built
+  port_t: record
+    valid: boolean;
+    fresh: boolean;
+    cell: cell_t;
+    mask: mask_t;
+    ahead: ahead_t;
+  end;
+
+  reread_slot_t: record
+    valid: boolean;
+    cell: cell_t;
+    from_sweep: boolean;
   end;
 
   write_back_t: record
@@ -134,6 +160,21 @@ var
   list: array[slot_t] of entry_t;
   fill: fill_t;
   ret: copy_t;
+
+  -- slice as built: two-deep ports, re-read slots, credits and arbiter turns
+  enq_p: port_t;
+  enq_h: port_t;
+  deq_p: port_t;
+  deq_h: port_t;
+  slots: array[reread_t] of reread_slot_t;
+  used: 0..LIST_DEPTH;
+  taken_last: 0..2;
+  discard_last: boolean;
+  head_taken: array[group_t] of boolean;
+  withdraw: boolean;
+  deq_turn: boolean;
+  arrival_turn: boolean;
+  arrival_wait: boolean;
 
   -- plan
   group_mask: array[group_t] of mask_t;
@@ -233,6 +274,50 @@ begin
   undefine p.mask;
 end;
 
+procedure clear_port(var p: port_t);
+begin
+  p.valid := false;
+  undefine p.fresh;
+  undefine p.cell;
+  undefine p.mask;
+  undefine p.ahead;
+end;
+
+procedure clear_slot(var p: reread_slot_t);
+begin
+  p.valid := false;
+  undefine p.cell;
+  undefine p.from_sweep;
+end;
+
+-- a request not issued in its first cycle in P moves to the hold register, which is older
+procedure port_step(var p: port_t; var h: port_t; issue: boolean; other_issue: boolean);
+var
+  p_leave: boolean;
+  p_to_h: boolean;
+begin
+  p_leave := p.valid & !h.valid & issue;
+  p_to_h := p.valid & !p_leave & (!h.valid | issue);
+  if p.valid & other_issue then
+    if p.ahead != 0 then p.ahead := p.ahead - 1; endif;
+  endif;
+  if h.valid & other_issue then
+    if h.ahead != 0 then h.ahead := h.ahead - 1; endif;
+  endif;
+  if p_to_h then
+    h := p;
+    h.fresh := false;
+    clear_port(p);
+  elsif h.valid & issue then
+    clear_port(h);
+  endif;
+  if p_leave then
+    clear_port(p);
+  elsif p.valid then
+    p.fresh := false;
+  endif;
+end;
+
 -- status
 
 function reads_in_flight(): 0..8;
@@ -248,19 +333,37 @@ begin
   return n;
 end;
 
+function slots_empty(): boolean;
+begin
+  return forall j: reread_t do !slots[j].valid endforall;
+end;
+
+-- re-reads of moved enqueues do not hold back sweep_done
+function sweep_reads(): boolean;
+begin
+  return (exists i: bank_t do
+            (pin[i].op = OP_SWEEP & pin[i].from_sweep) | (sram[i].op = OP_SWEEP & sram[i].from_sweep)
+          endexists) |
+         (r.valid & r.from_sweep) |
+         (exists j: reread_t do slots[j].valid & slots[j].from_sweep endexists);
+end;
+
 function sweep_done(): boolean;
 begin
+  if RTL_REREAD then
+    return window & pointer = CELLS & !sweep_reads();
+  endif;
   return window & pointer = CELLS & reads_in_flight() = 0 & replays = 0;
 end;
 
 function enq_quiet(): boolean;
 begin
-  return hold & !enq_port.valid;
+  return hold & !enq_port.valid & !enq_p.valid & !enq_h.valid;
 end;
 
 function drained(): boolean;
 begin
-  return !window & fill = 0 & reads_in_flight() = 0 & replays = 0 & !ret.valid;
+  return !window & fill = 0 & reads_in_flight() = 0 & replays = 0 & slots_empty() & !ret.valid;
 end;
 
 function init_done(): boolean;
@@ -274,6 +377,7 @@ var
   open: boolean;
 begin
   open := deq_port.valid & deq_port.cell = c;
+  open := open | (deq_p.valid & deq_p.cell = c) | (deq_h.valid & deq_h.cell = c);
   open := open | (w.valid & w.cell = c);
   for b: bank_t do
     if (pin[b].op = OP_DEQ_READ | pin[b].op = OP_DEQ_WRITE) & pin[b].cell = c then
@@ -297,6 +401,39 @@ begin
     endif;
   endfor;
   return found;
+end;
+
+-- slice as built: a dequeue between its bank read and its write-back
+function dequeue_in_flight(c: cell_t): boolean;
+begin
+  return (w.valid & w.cell = c) |
+         exists i: bank_t do
+           (pin[i].op = OP_DEQ_READ & pin[i].cell = c) | (sram[i].op = OP_DEQ_READ & sram[i].cell = c)
+         endexists;
+end;
+
+function reread_pending(c: cell_t): boolean;
+begin
+  return (r.valid & r.cell = c) |
+         (exists j: reread_t do slots[j].valid & slots[j].cell = c endexists) |
+         exists i: bank_t do
+           (pin[i].op = OP_SWEEP & pin[i].cell = c) | (sram[i].op = OP_SWEEP & sram[i].cell = c)
+         endexists;
+end;
+
+-- no read of a cell owned by a dequeue, nor of a bank taking a write-back
+function read_blocked(c: cell_t): boolean;
+var
+  blocked: boolean;
+begin
+  blocked := dequeue_in_flight(c);
+  if MUTANT != 8 then
+    blocked := blocked | (deq_p.valid & deq_p.cell = c) | (deq_h.valid & deq_h.cell = c);
+  endif;
+  if w.valid then
+    blocked := blocked | bank_of(w.cell) = bank_of(c);
+  endif;
+  return blocked;
 end;
 
 -- list
@@ -362,6 +499,24 @@ begin
   owed[c] := bclr(owed[c], m);
 end;
 
+procedure reference_enqueue(c: cell_t; m: mask_t);
+begin
+  assert truth[c] = 0 "queue manager enqueued a cell in use";
+  truth[c] := m;
+  returned[c] := 0;
+  if window then
+    owed[c] := band(m, moved_set);
+  else
+    owed[c] := 0;
+  endif;
+end;
+
+procedure reference_dequeue(c: cell_t; m: mask_t);
+begin
+  truth[c] := bclr(truth[c], m);
+  owed[c] := bclr(owed[c], m);
+end;
+
 startstate
 begin
   clear_request(enq_in);
@@ -404,6 +559,24 @@ begin
   fill := 0;
   clear_copy(ret);
 
+  clear_port(enq_p);
+  clear_port(enq_h);
+  clear_port(deq_p);
+  clear_port(deq_h);
+  for j: reread_t do
+    clear_slot(slots[j]);
+  endfor;
+  used := 0;
+  taken_last := 0;
+  discard_last := false;
+  for g: group_t do
+    head_taken[g] := false;
+  endfor;
+  withdraw := false;
+  deq_turn := false;
+  arrival_turn := true;
+  arrival_wait := false;
+
   undefine group_mask;
   moved_set := 0;
   window := false;
@@ -422,11 +595,118 @@ begin
   endfor;
 end;
 
+-- pulses from the top take effect at this edge, then the top reads its status
+procedure top_step(beat_ready: boolean);
+var
+  load_plan: boolean;
+begin
+  load_plan := false;
+  switch pulse
+  case P_LOAD:
+    if window | !drained() then
+      error "plan_load while a plan is open";
+    endif;
+    load_plan := true;
+  case P_HOLD:
+    if !window | hold then
+      error "route_hold outside the move window";
+    endif;
+    hold := true;
+  case P_CLOSE:
+    if !hold then
+      error "plan_close without route_hold";
+    endif;
+    hold := false;
+    window := false;
+  else
+  endswitch;
+  pulse := P_NONE;
+  if load_plan then
+    moved_set := 0;
+    for g: group_t do
+      group_mask[g] := plan_mask(plans, g);
+      moved_set := bor(moved_set, group_mask[g]);
+    endfor;
+    pointer := 0;
+    window := true;
+    for i: cell_t do
+      owed[i] := band(truth[i], moved_set);
+      returned[i] := 0;
+    endfor;
+  endif;
+
+  -- top sequencer, reading status only after its last pulse has settled
+  if settle > 0 then
+    settle := settle - 1;
+  elsif top = T_IDLE then
+    if init_done() then
+      pulse := P_LOAD;
+      top := T_SWEEP;
+      settle := SETTLE;
+    endif;
+  elsif top = T_SWEEP then
+    if sweep_done() then
+      pulse := P_HOLD;
+      top := T_HOLD;
+      settle := SETTLE;
+    endif;
+  elsif top = T_HOLD then
+    if enq_quiet() | MUTANT = 4 then
+      top := T_ROUTE;
+    endif;
+  elsif top = T_ROUTE then
+    if beat_ready then
+      pulse := P_CLOSE;
+      top := T_DRAIN;
+      settle := SETTLE;
+    endif;
+  elsif top = T_DRAIN then
+    if drained() then
+      for i: cell_t do
+        if owed[i] != 0 then
+          error "moved destination never returned";
+        endif;
+      endfor;
+      plans := plans + 1;
+      if plans = PLANS then
+        top := T_DONE;
+      else
+        top := T_IDLE;
+      endif;
+    endif;
+  endif;
+end;
+
+-- queue manager inputs for the next cycle
+procedure present_inputs(enq_choice: enq_choice_t; deq_choice: deq_choice_t);
+var
+  c: cell_t;
+begin
+  if enq_choice != 0 then
+    c := enq_choice - 1;
+    if truth[c] = 0 & !(enq_port.valid & enq_port.cell = c) &
+       !(enq_p.valid & enq_p.cell = c) & !(enq_h.valid & enq_h.cell = c) then
+      enq_in.valid := true;
+      enq_in.cell := c;
+      enq_in.mask := FULL;
+      enqueues := enqueues - 1;
+    endif;
+  endif;
+  if deq_choice != 0 then
+    c := deq_choice_cell(deq_choice);
+    if band(truth[c], deq_choice_mask(deq_choice)) != 0 & !(enq_in.valid & enq_in.cell = c) then
+      deq_in.valid := true;
+      deq_in.cell := c;
+      deq_in.mask := deq_choice_mask(deq_choice);
+    endif;
+  endif;
+end;
+
 -- one fabric clock edge, with the queue manager's inputs for the next cycle
 
 ruleset enq_choice: enq_choice_t; deq_choice: deq_choice_t; ret_ready: boolean; beat_ready: boolean do
 rule "clock"
-  top != T_DONE &
+  !RTL_REREAD & top != T_DONE &
   (enq_choice = 0 | (!enq_in.valid & enqueues > 0)) &
   (deq_choice = 0 | !deq_in.valid) &
   (!beat_ready | top = T_ROUTE) &
@@ -460,7 +740,6 @@ var
   head_cell: cell_t;
   stale: boolean;
   dequeued: mask_t;
-  load_plan: boolean;
 begin
   deq_fresh := deq_port.valid & deq_port.fresh;
   if deq_fresh then
@@ -489,10 +768,12 @@ begin
   if init_pointer < DEPTH then
     for i: bank_t do
       busy[i] := true;
-      next_pin[i].op := OP_INIT;
-      next_pin[i].cell := init_pointer * BANKS + i;
-      next_pin[i].data := 0;
-      next_pin[i].mask := 0;
+      if init_pointer * BANKS + i < CELLS then
+        next_pin[i].op := OP_INIT;
+        next_pin[i].cell := init_pointer * BANKS + i;
+        next_pin[i].data := 0;
+        next_pin[i].mask := 0;
+      endif;
     endfor;
   endif;
 
@@ -820,14 +1101,7 @@ begin
     enq_port.cell := c;
     enq_port.mask := enq_in.mask;
     enq_port.after_dequeue := dequeue_open(c);
-    assert truth[c] = 0 "queue manager enqueued a cell in use";
-    truth[c] := enq_in.mask;
-    returned[c] := 0;
-    if window then
-      owed[c] := band(enq_in.mask, moved_set);
-    else
-      owed[c] := 0;
-    endif;
+    reference_enqueue(c, enq_in.mask);
     clear_request(enq_in);
   endif;
   if deq_accept then
@@ -837,106 +1111,509 @@ begin
     deq_port.behind_enqueue := enq_port.valid & enq_port.cell = c;
     deq_port.cell := c;
     deq_port.mask := deq_in.mask;
-    truth[c] := bclr(truth[c], deq_in.mask);
-    owed[c] := bclr(owed[c], deq_in.mask);
+    reference_dequeue(c, deq_in.mask);
     clear_request(deq_in);
   endif;
 
-  -- pulses from the top take effect at this edge
-  load_plan := false;
-  switch pulse
-  case P_LOAD:
-    if window | !drained() then
-      error "plan_load while a plan is open";
+  top_step(beat_ready);
+  present_inputs(enq_choice, deq_choice);
+end;
+rule "clock, slice as built"
+  RTL_REREAD & top != T_DONE &
+  (enq_choice = 0 | (!enq_in.valid & enqueues > 0)) &
+  (deq_choice = 0 | !deq_in.valid) &
+  (!beat_ready | top = T_ROUTE) &
+  (!ret_ready | ret.valid)
+==>
+var
+  deq_new: boolean;
+  deq_cell: cell_t;
+  deq_mask: mask_t;
+  enq_head: port_t;
+  deq_head: port_t;
+  enq_accept: boolean;
+  deq_accept: boolean;
+  enq_blocked: boolean;
+  deq_blocked: boolean;
+  ret_shown: boolean;
+  o_free: boolean;
+  busy: array[bank_t] of boolean;
+  next_pin: array[bank_t] of pin_t;
+  out: array[bank_t] of read_t;
+  used_now: 0..LIST_DEPTH+2;
+  demand: 0..SLOTS+4;
+  slot_any: boolean;
+  slot_pick: reread_t;
+  pointer_ready: boolean;
+  pointer_take: 0..1;
+  sweep_req: boolean;
+  sweep_cell: cell_t;
+  sweep_go: boolean;
+  pointer_go: boolean;
+  slot_go: boolean;
+  arrival_ok: boolean;
+  pending: boolean;
+  enq_arrival: boolean;
+  enq_want: boolean;
+  deq_want: boolean;
+  clash: boolean;
+  enq_grant: boolean;
+  deq_grant: boolean;
+  arrival_grant: boolean;
+  stale_in: boolean;
+  stale_merge: boolean;
+  stale_alloc: boolean;
+  free_count: 0..SLOTS;
+  stale_index: reread_t;
+  arrival_index: reread_t;
+  l_write: boolean;
+  l_discard: boolean;
+  moved: mask_t;
+  head_hit: boolean;
+  take: boolean;
+  list_free: boolean;
+  first: group_t;
+  any: boolean;
+  more: boolean;
+  copy: copy_t;
+  enq_in_ahead: ahead_t;
+  deq_in_ahead: ahead_t;
+  remain: 0..3;
+  c: cell_t;
+  b: bank_t;
+begin
+  assert !ECO "the slice as built has no ECO";
+
+  deq_new := deq_p.valid & deq_p.fresh;
+  if deq_new then
+    deq_cell := deq_p.cell;
+    deq_mask := deq_p.mask;
+  endif;
+
+  -- port heads, the hold register being older
+  if enq_h.valid then enq_head := enq_h; else enq_head := enq_p; endif;
+  if deq_h.valid then deq_head := deq_h; else deq_head := deq_p; endif;
+
+  -- ready comes from registers only
+  enq_accept := enq_in.valid & init_done() & !hold & !enq_h.valid;
+  deq_accept := deq_in.valid & init_done() & !deq_h.valid;
+
+  -- age order between the ports, and the write-back of the cell in flight
+  enq_blocked := false;
+  if enq_head.valid then
+    c := enq_head.cell;
+    if enq_head.ahead != 0 & deq_head.cell = c then enq_blocked := true; endif;
+    if enq_head.ahead = 2 & deq_h.valid & deq_p.valid then
+      if deq_p.cell = c then enq_blocked := true; endif;
     endif;
-    load_plan := true;
-  case P_HOLD:
-    if !window | hold then
-      error "route_hold outside the move window";
+    if dequeue_in_flight(c) then enq_blocked := true; endif;
+    if ENQUEUE_WAIT & !window & reread_pending(c) then enq_blocked := true; endif;
+  endif;
+  deq_blocked := false;
+  if deq_head.valid then
+    c := deq_head.cell;
+    if deq_head.ahead != 0 & enq_head.cell = c then deq_blocked := true; endif;
+    if deq_head.ahead = 2 & enq_h.valid & enq_p.valid then
+      if enq_p.cell = c then deq_blocked := true; endif;
     endif;
-    hold := true;
-  case P_CLOSE:
-    if !hold then
-      error "plan_close without route_hold";
-    endif;
-    hold := false;
-    window := false;
-  else
-  endswitch;
-  pulse := P_NONE;
-  if load_plan then
-    moved_set := 0;
-    for g: group_t do
-      group_mask[g] := plan_mask(plans, g);
-      moved_set := bor(moved_set, group_mask[g]);
-    endfor;
-    pointer := 0;
-    window := true;
-    for i: cell_t do
-      owed[i] := band(truth[i], moved_set);
-      returned[i] := 0;
+    if dequeue_in_flight(c) then deq_blocked := true; endif;
+  endif;
+
+  -- return port transfer
+  ret_shown := ret.valid & !withdraw;
+  o_free := !ret.valid | (ret_ready & !withdraw);
+  if ret_shown & ret_ready then
+    check_return(ret.cell, ret.group, ret.mask);
+  endif;
+
+  for i: bank_t do
+    busy[i] := false;
+    clear_pin(next_pin[i]);
+  endfor;
+
+  if init_pointer < DEPTH then
+    for i: bank_t do
+      busy[i] := true;
+      if init_pointer * BANKS + i < CELLS then
+        next_pin[i].op := OP_INIT;
+        next_pin[i].cell := init_pointer * BANKS + i;
+        next_pin[i].data := 0;
+        next_pin[i].mask := 0;
+      endif;
     endfor;
   endif;
 
-  -- top sequencer, reading status only after its last pulse has settled
-  if settle > 0 then
-    settle := settle - 1;
-  elsif top = T_IDLE then
-    if init_done() then
-      pulse := P_LOAD;
-      top := T_SWEEP;
-      settle := SETTLE;
-    endif;
-  elsif top = T_SWEEP then
-    if sweep_done() then
-      pulse := P_HOLD;
-      top := T_HOLD;
-      settle := SETTLE;
-    endif;
-  elsif top = T_HOLD then
-    if enq_quiet() | MUTANT = 4 then
-      top := T_ROUTE;
-    endif;
-  elsif top = T_ROUTE then
-    if beat_ready then
-      pulse := P_CLOSE;
-      top := T_DRAIN;
-      settle := SETTLE;
-    endif;
-  elsif top = T_DRAIN then
-    if drained() then
-      for i: cell_t do
-        if owed[i] != 0 then
-          error "moved destination never returned";
-        endif;
-      endfor;
-      plans := plans + 1;
-      if plans = PLANS then
-        top := T_DONE;
-      else
-        top := T_IDLE;
+  -- write-back
+  if w.valid then
+    b := bank_of(w.cell);
+    assert !busy[b] "write-back lost its bank";
+    busy[b] := true;
+    next_pin[b].op := OP_DEQ_WRITE;
+    next_pin[b].cell := w.cell;
+    next_pin[b].data := bclr(w.data, w.mask);
+    next_pin[b].mask := w.mask;
+  endif;
+
+  -- sweep: re-read slots, lowest first, then the pointer
+  used_now := used + taken_last;
+  demand := 0;
+  for i: bank_t do
+    if pin[i].op = OP_SWEEP then demand := demand + 1; endif;
+    if sram[i].op = OP_SWEEP then demand := demand + 1; endif;
+  endfor;
+  if r.valid & r.stale then demand := demand + 1; endif;
+  for j: reread_t do
+    if slots[j].valid then demand := demand + 1; endif;
+  endfor;
+
+  slot_any := false;
+  for j: reread_t do
+    if !slot_any & slots[j].valid then
+      if !read_blocked(slots[j].cell) then
+        slot_any := true;
+        slot_pick := j;
       endif;
     endif;
+  endfor;
+
+  pointer_ready := false;
+  if pointer < CELLS & init_done() & used_now < LIST_DEPTH & demand < SLOTS & !arrival_wait then
+    pointer_ready := !read_blocked(pointer);
+  endif;
+  pointer_take := (pointer_ready & !slot_any) ? 1 : 0;
+
+  sweep_req := slot_any | pointer_ready;
+  if slot_any then
+    sweep_cell := slots[slot_pick].cell;
+  elsif pointer_ready then
+    sweep_cell := pointer;
   endif;
 
-  -- queue manager inputs for the next cycle
-  if enq_choice != 0 then
-    c := enq_choice - 1;
-    if truth[c] = 0 & !(enq_port.valid & enq_port.cell = c) then
-      enq_in.valid := true;
-      enq_in.cell := c;
-      enq_in.mask := FULL;
-      enqueues := enqueues - 1;
+  -- a dequeue of the cell accepted now would make the read stale after its list update
+  sweep_go := sweep_req;
+  if sweep_req & deq_accept then
+    if deq_in.cell = sweep_cell then sweep_go := false; endif;
+  endif;
+  pointer_go := sweep_go & !slot_any;
+  slot_go := sweep_go & slot_any;
+
+  if sweep_go then
+    b := bank_of(sweep_cell);
+    assert !busy[b] "sweep read lost its bank";
+    busy[b] := true;
+    next_pin[b].op := OP_SWEEP;
+    next_pin[b].cell := sweep_cell;
+    next_pin[b].data := 0;
+    next_pin[b].mask := 0;
+    next_pin[b].from_sweep := slot_any ? slots[slot_pick].from_sweep : true;
+  endif;
+  if sweep_req then
+    busy[bank_of(sweep_cell)] := true;
+  endif;
+
+  arrival_ok := used_now + pointer_take < LIST_DEPTH & demand + pointer_take < SLOTS;
+
+  -- an enqueue is moved once the pointer has passed its cell and no re-read of the cell is pending
+  enq_arrival := false;
+  enq_want := false;
+  if enq_head.valid & !enq_blocked then
+    c := enq_head.cell;
+    pending := false;
+    if MUTANT != 7 then
+      for j: reread_t do
+        if slots[j].valid then
+          if slots[j].cell = c then pending := true; endif;
+        endif;
+      endfor;
+      if r.valid & r.stale then
+        if r.cell = c then pending := true; endif;
+      endif;
+    endif;
+    enq_arrival := window & c < pointer & !pending & band(enq_head.mask, moved_set) != 0;
+    enq_want := !busy[bank_of(c)] & (!enq_arrival | arrival_ok);
+  endif;
+
+  deq_want := false;
+  if deq_head.valid & !deq_blocked then
+    deq_want := !busy[bank_of(deq_head.cell)];
+  endif;
+
+  -- enqueue write and dequeue read take turns on a clash
+  clash := enq_want & deq_want;
+  if clash then
+    clash := bank_of(enq_head.cell) = bank_of(deq_head.cell);
+  endif;
+  enq_grant := enq_want & !(clash & deq_turn);
+  deq_grant := deq_want & !(clash & !deq_turn);
+  arrival_grant := enq_grant & enq_arrival;
+
+  if enq_grant then
+    b := bank_of(enq_head.cell);
+    next_pin[b].op := OP_ENQ_WRITE;
+    next_pin[b].cell := enq_head.cell;
+    next_pin[b].data := enq_head.mask;
+    next_pin[b].mask := 0;
+  endif;
+  if deq_grant then
+    b := bank_of(deq_head.cell);
+    next_pin[b].op := OP_DEQ_READ;
+    next_pin[b].cell := deq_head.cell;
+    next_pin[b].data := 0;
+    next_pin[b].mask := deq_head.mask;
+  endif;
+
+  -- L: a stale read returns to a slot, one slot a cell
+  stale_in := r.valid & r.stale;
+  stale_merge := false;
+  if stale_in then
+    for j: reread_t do
+      if slots[j].valid then
+        if slots[j].cell = r.cell then stale_merge := true; endif;
+      endif;
+    endfor;
+  endif;
+  stale_alloc := stale_in & !stale_merge;
+
+  l_write := false;
+  l_discard := false;
+  if r.valid & !r.stale then
+    moved := band(r.data, moved_set);
+    for i: slot_t do
+      if i < fill then
+        if list[i].cell = r.cell then moved := bclr(moved, list[i].moved); endif;
+      endif;
+    endfor;
+    if deq_new then
+      if deq_cell = r.cell then moved := bclr(moved, deq_mask); endif;
+    endif;
+    l_write := moved != 0;
+    l_discard := moved = 0;
+  endif;
+
+  -- O: the head gives its lowest group not yet given, but not in the L cycle of a dequeue of its cell
+  take := false;
+  list_free := false;
+  clear_copy(copy);
+  if fill > 0 then
+    head_hit := deq_new & list[0].cell = deq_cell;
+    any := false;
+    more := false;
+    for g: group_t do
+      if band(list[0].moved, group_mask[g]) != 0 & !head_taken[g] then
+        if any then
+          more := true;
+        else
+          any := true;
+          first := g;
+        endif;
+      endif;
+    endfor;
+    take := any & o_free & !head_hit;
+    list_free := !any | (take & !more);
+    if take then
+      copy.valid := true;
+      copy.cell := list[0].cell;
+      copy.group := first;
+      copy.mask := band(list[0].moved, group_mask[first]);
     endif;
   endif;
-  if deq_choice != 0 then
-    c := deq_choice_cell(deq_choice);
-    if band(truth[c], deq_choice_mask(deq_choice)) != 0 & !(enq_in.valid & enq_in.cell = c) then
-      deq_in.valid := true;
-      deq_in.cell := c;
-      deq_in.mask := deq_choice_mask(deq_choice);
-    endif;
+
+  -- list: the dequeue update, the entering entry, the head leaving
+  if deq_new then
+    for i: slot_t do
+      if i < fill then
+        if list[i].cell = deq_cell then
+          list[i].moved := bclr(list[i].moved, deq_mask);
+        endif;
+      endif;
+    endfor;
   endif;
+  if l_write then
+    assert fill < LIST_DEPTH "list entry written without a credit";
+    list[fill].cell := r.cell;
+    list[fill].moved := moved;
+    fill := fill + 1;
+  endif;
+  if list_free then
+    for i: slot_t do
+      if i + 1 < fill then
+        list[i] := list[i + 1];
+      endif;
+    endfor;
+    fill := fill - 1;
+    undefine list[fill];
+    for g: group_t do
+      head_taken[g] := false;
+    endfor;
+  elsif take then
+    head_taken[first] := true;
+  endif;
+
+  -- re-read slots: a stale read takes the lowest free slot, a moved enqueue the highest
+  free_count := 0;
+  for j: reread_t do
+    if !slots[j].valid then
+      free_count := free_count + 1;
+      arrival_index := j;
+    endif;
+  endfor;
+  for j: reread_t do
+    if !slots[SLOTS - 1 - j].valid then
+      stale_index := SLOTS - 1 - j;
+    endif;
+  endfor;
+  if stale_alloc then
+    assert free_count > 0 "stale read found no re-read slot";
+  endif;
+  if arrival_grant then
+    assert free_count > 0 "moved enqueue found no re-read slot";
+  endif;
+  if stale_alloc & arrival_grant then
+    assert free_count > 1 "stale read and moved enqueue took one slot";
+  endif;
+  if slot_go then
+    clear_slot(slots[slot_pick]);
+  endif;
+  if stale_merge then
+    for j: reread_t do
+      if slots[j].valid then
+        if slots[j].cell = r.cell then
+          slots[j].from_sweep := slots[j].from_sweep | r.from_sweep;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if arrival_grant then
+    slots[arrival_index].valid := true;
+    slots[arrival_index].cell := enq_head.cell;
+    slots[arrival_index].from_sweep := false;
+  endif;
+  if stale_alloc then
+    slots[stale_index].valid := true;
+    slots[stale_index].cell := r.cell;
+    slots[stale_index].from_sweep := r.from_sweep;
+  endif;
+
+  -- credits, taken a cycle late and returned by the head, a merge or an empty entry
+  assert used_now >= (discard_last ? 1 : 0) + (stale_merge ? 1 : 0) + (list_free ? 1 : 0) "list credit returned twice";
+  used := used_now - (discard_last ? 1 : 0) - (stale_merge ? 1 : 0) - (list_free ? 1 : 0);
+  taken_last := (pointer_go ? 1 : 0) + (arrival_grant ? 1 : 0);
+  discard_last := l_discard;
+
+  -- O: a copy of the cell of a dequeue in its L cycle is withheld and loses the dequeue's destinations
+  if copy.valid then
+    ret := copy;
+  elsif ret.valid & !o_free then
+    if withdraw then
+      ret.mask := bclr(ret.mask, deq_mask);
+      if ret.mask = 0 then
+        clear_copy(ret);
+      endif;
+    endif;
+  else
+    clear_copy(ret);
+  endif;
+  withdraw := false;
+  if deq_accept & ret.valid then
+    withdraw := deq_in.cell = ret.cell;
+  endif;
+
+  -- banks
+  for i: bank_t do
+    clear_read(out[i]);
+    switch pin[i].op
+    case OP_INIT, OP_DEQ_WRITE, OP_ENQ_WRITE:
+      bank[i][address_of(pin[i].cell)] := pin[i].data;
+    case OP_SWEEP, OP_DEQ_READ:
+      out[i].op := pin[i].op;
+      out[i].cell := pin[i].cell;
+      out[i].data := bank[i][address_of(pin[i].cell)];
+      out[i].mask := pin[i].mask;
+      if pin[i].op = OP_SWEEP then
+        out[i].from_sweep := pin[i].from_sweep;
+      endif;
+    else
+    endswitch;
+  endfor;
+
+  -- R and W take the bank outputs, and a read is stale if a dequeue of its cell is in its L cycle
+  r.valid := false;
+  undefine r.cell;
+  undefine r.data;
+  undefine r.stale;
+  undefine r.from_sweep;
+  w.valid := false;
+  undefine w.cell;
+  undefine w.data;
+  undefine w.mask;
+  for i: bank_t do
+    if sram[i].op = OP_SWEEP then
+      r.valid := true;
+      r.cell := sram[i].cell;
+      r.data := sram[i].data;
+      r.from_sweep := sram[i].from_sweep;
+      r.stale := false;
+      if deq_new then
+        r.stale := deq_cell = sram[i].cell;
+      endif;
+    elsif sram[i].op = OP_DEQ_READ then
+      w.valid := true;
+      w.cell := sram[i].cell;
+      w.data := sram[i].data;
+      w.mask := sram[i].mask;
+    endif;
+    sram[i] := out[i];
+  endfor;
+  for i: bank_t do
+    pin[i] := next_pin[i];
+  endfor;
+  if init_pointer < DEPTH then
+    init_pointer := init_pointer + 1;
+  endif;
+
+  if pointer_go then
+    pointer := pointer + 1;
+  endif;
+
+  -- a moved enqueue without a credit and the pointer take turns for the credits
+  arrival_wait := enq_arrival & !arrival_ok & arrival_turn;
+  arrival_turn := (arrival_turn & !arrival_grant) | pointer_go;
+  if clash then deq_turn := !deq_turn; endif;
+
+  -- ports, each request counting the older requests of the other port
+  remain := 0;
+  if deq_p.valid & !(deq_grant & !deq_h.valid) then remain := remain + 1; endif;
+  if deq_h.valid & !deq_grant then remain := remain + 1; endif;
+  enq_in_ahead := remain;
+  remain := 0;
+  if enq_p.valid & !(enq_grant & !enq_h.valid) then remain := remain + 1; endif;
+  if enq_h.valid & !enq_grant then remain := remain + 1; endif;
+  if enq_accept then remain := remain + 1; endif;
+  deq_in_ahead := remain;
+  port_step(enq_p, enq_h, enq_grant, deq_grant);
+  port_step(deq_p, deq_h, deq_grant, enq_grant);
+
+  if enq_accept then
+    enq_p.valid := true;
+    enq_p.fresh := true;
+    enq_p.cell := enq_in.cell;
+    enq_p.mask := enq_in.mask;
+    enq_p.ahead := enq_in_ahead;
+    reference_enqueue(enq_in.cell, enq_in.mask);
+    clear_request(enq_in);
+  endif;
+  if deq_accept then
+    deq_p.valid := true;
+    deq_p.fresh := true;
+    deq_p.cell := deq_in.cell;
+    deq_p.mask := deq_in.mask;
+    deq_p.ahead := deq_in_ahead;
+    reference_dequeue(deq_in.cell, deq_in.mask);
+    clear_request(deq_in);
+  endif;
+
+  top_step(beat_ready);
+  present_inputs(enq_choice, deq_choice);
 end;
 endruleset;
 
@@ -946,6 +1623,7 @@ invariant "residues match the reference when no write is pending"
   top = T_DONE | !init_done() |
   forall c: cell_t do
     (dequeue_open(c) | (enq_port.valid & enq_port.cell = c) |
+     (enq_p.valid & enq_p.cell = c) | (enq_h.valid & enq_h.cell = c) |
      exists i: bank_t do pin[i].op = OP_ENQ_WRITE & pin[i].cell = c endexists) |
     bank[bank_of(c)][address_of(c)] = truth[c]
   endforall;
