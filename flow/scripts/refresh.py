@@ -23,8 +23,10 @@ STEPS = [
     ("3_5_place_dp", "place"),
 ]
 
-# variables read by one step only
+# variables read by one step only; the synthesis step also loads the LEFs into its database
 STEP_VARIABLES = {
+    "ADDITIONAL_LEFS": "1_synth",
+    "MACRO_LEFS": "1_synth",
     "MACRO_PLACEMENT_TCL": "2_2_floorplan_macro",
     "TAPCELL_TCL": "2_3_floorplan_tapcell",
     "PDN_TCL": "2_4_floorplan_pdn",
@@ -47,7 +49,7 @@ STEP_VARIABLES = {
 # variables that name no input of a step
 IGNORED_PREFIXES = ("RESULTS_",)
 IGNORED = {"NUM_CORES", "FLOW_VARIABLES", "RESULTS_ODB", "MAKECMDGOALS", "COMMAND_LINE_ARGS", "SUB_MAKE",
-           "UNSET_AND_MAKE", "UNSET_VARIABLES_NAMES", "UNSET_VARS", "get_variables", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR"}
+           "UNSET_AND_MAKE", "UNSET_VARIABLES_NAMES", "ISSUE_VARIABLES_NAMES", "UNSET_VARS", "get_variables", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR"}
 
 
 def read_vars(path):
