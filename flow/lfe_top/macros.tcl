@@ -13,7 +13,16 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus FIRM
     }
     lfe_route_map {
-      place_macro -macro_name $name -location [map_origin] -orientation R0
+      # place_macro puts the block's M4 pins on tracks, which can lift it a pitch into the channel
+      lassign [map_origin] x y
+      set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / $layout_dbu}]
+      set highest [expr {round(($strip + $slice_height + $channel) * $layout_dbu)}]
+      place_macro -macro_name $name -location [list $x $y] -orientation R0
+      while {[lindex [$inst getLocation] 1] > $highest} {
+        set y [expr {$y - $pitch}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation R0
+      }
       $inst setPlacementStatus FIRM
     }
   }
