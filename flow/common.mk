@@ -32,6 +32,7 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/eco_room.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

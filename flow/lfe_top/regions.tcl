@@ -36,3 +36,23 @@ set spine_west [expr {[lindex [slice_origin 1] 0] + $slice_width}]
 set spine_east [lindex [slice_origin 2] 0]
 set south [expr {[$core yMin] / double($dbu)}]
 keep_in_region route_port {u_sequencer.route_mask* u_sequencer.route_link* u_sequencer.route_valid*} $spine_west $south $spine_east [expr {$south + 60.0}]
+
+# The queue-manager handshakes are gated with the synchronized reset. The slice's side has
+# about 160 ps left after its own output budget, the reset's side a whole cycle, so each
+# gate is kept beside its port. The boxes are small because the placer keeps every other
+# cell out of a region, and the strip holds the port buffers.
+set strip_top [expr {$strip - $::env(MACRO_ROWS_HALO_Y)}]
+for {set slice 0} {$slice < 4} {incr slice} {
+  set slice_west [lindex [slice_origin $slice] 0]
+  foreach port {enq_ready deq_ready ret_valid} {
+    set pin [lindex [[$slice_master findMTerm $port] getMPins] 0]
+    set pin_x [expr {$slice_west + ([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2.0 / $dbu}]
+    set gates {}
+    foreach iterm [[[$block findBTerm qm${slice}_$port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend gates [[$iterm getInst] getName]
+      }
+    }
+    keep_in_region qm${slice}_$port $gates [expr {$pin_x - 1.5}] $south [expr {$pin_x + 1.5}] $strip_top
+  }
+}
