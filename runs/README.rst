@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of a level through placement (``make place``). Setup figures are
-taken at the slow corner (SS, 0.63 V, 100 C) after detailed placement, with ideal
-clocks and placement parasitics, from the report of ``make place-timing``. Hold before
-the clock tree is not judged and is left out. Global routing and detailed routing were
-not run, so no overflow or DRC count exists yet. Utilization is given at the start
+Each row is one run of a level through placement (``make place``) or further. Setup
+figures are taken at the slow corner (SS, 0.63 V, 100 C). At placement they come from
+the report of ``make place-timing``, after detailed placement, with ideal clocks and
+placement parasitics. Hold is judged only once the clock tree is built, at the fast
+corner (FF, 0.77 V, 25 C), and overflow and DRC counts exist only for routed runs.
+Utilization is given at the start
 (synthesized cells and macros over the core) and after placement (scan flops, taps and
 repair buffers included). The SRAM views are typical only, with the constraints'
 derate, so every figure that crosses a bank is an estimate.
@@ -18,6 +19,7 @@ derate, so every figure that crosses a bank is an estimate.
      - stage
      - WNS (ps)
      - TNS (ps)
+     - hold (ps)
      - overflow
      - DRC
      - cells
@@ -29,6 +31,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +43.3
      - 0
+     - not judged
      - not run
      - not run
      - 23,236
@@ -40,6 +43,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +5.9
      - 0
+     - not judged
      - not run
      - not run
      - 21,045
@@ -51,6 +55,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - -348.2
      - -9,285
+     - not judged
      - not run
      - not run
      - 23,410
@@ -62,6 +67,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +34.6
      - 0
+     - not judged
      - not run
      - not run
      - 23,267
@@ -73,6 +79,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +5.9
      - 0
+     - not judged
      - not run
      - not run
      - 21,045
@@ -84,6 +91,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - -497.7
      - -12,466
+     - not judged
      - not run
      - not run
      - 23,420
@@ -95,6 +103,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - -569.7
      - -17,428
+     - not judged
      - not run
      - not run
      - not recorded
@@ -106,6 +115,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - -493.7
      - -12,449
+     - not judged
      - not run
      - not run
      - 23,719
@@ -117,6 +127,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +34.0
      - 0
+     - not judged
      - not run
      - not run
      - 23,267
@@ -128,6 +139,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +5.7
      - 0
+     - not judged
      - not run
      - not run
      - 21,045
@@ -139,6 +151,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - -387.1
      - -11,946
+     - not judged
      - not run
      - not run
      - 23,629
@@ -150,9 +163,82 @@ derate, so every figure that crosses a bank is an estimate.
      - 3_place
      - +11.5
      - 0
+     - not judged
      - not run
      - not run
      - 25,929
      - 49.5 / 53.8
      - 96.34 x 192.24
      - `<place-06.rst>`_
+   * - place-07
+     - slice
+     - 3_place
+     - +11.5
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 25,933
+     - 49.5 / 54
+     - 96.34 x 192.24
+     - `<place-07.rst>`_
+   * - place-07
+     - route map unit
+     - 3_place
+     - -21.3
+     - -60.6
+     - not judged
+     - not run
+     - not run
+     - 20,652
+     - 51.4 / 57
+     - 100.66 x 101.52
+     - `<place-07.rst>`_
+   * - place-07
+     - top
+     - 3_place
+     - -162.6
+     - -1,087
+     - not judged
+     - not run
+     - not run
+     - 23,707
+     - n/a / 61
+     - 441.50 x 324.00
+     - `<place-07.rst>`_
+   * - place-08
+     - slice
+     - 3_place
+     - +64.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 26,123
+     - 49.4 / 53.7
+     - 96.77 x 192.24
+     - `<place-07.rst>`_
+   * - place-08
+     - route map unit
+     - 3_place
+     - +36.1
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 20,653
+     - 51.4 / 56.8
+     - 100.66 x 101.52
+     - `<place-07.rst>`_
+   * - place-08
+     - top
+     - 3_place
+     - +23.1
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 23,783
+     - n/a / 61
+     - 443.23 x 324.00
+     - `<place-07.rst>`_
