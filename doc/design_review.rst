@@ -266,7 +266,8 @@ run by ``make model``. Timing and placement runs are recorded in ``runs/``.
        the re-read returns a destination of the new cell, which the QM also
        sends.
      - serious
-     - Open in the RTL. Proposed: after plan_close an enqueue waits while a
-       read of its cell is pending (Model checking, Findings).
-     - slice pipeline model (slice as built, fails until the rule is in the
-       RTL, and passes with it)
+     - Fixed. After plan_close an enqueue waits while a read of its cell is
+       at the bank or stale in R, and its write clears the cell's re-read slot
+       (Specification, Slice).
+     - slice pipeline model (slice as built, passes, and fails without
+       either half of the rule)

@@ -127,7 +127,8 @@ first cycle moves to the hold register, and ready is low while the hold
 register is occupied. A request waits while its bank is taken by a request of
 higher priority, while a dequeue write-back of its cell is in flight, while an
 older request of its cell waits in the other port, and, for an enqueue that is
-moved on arrival, while no list entry is free. Ready is also low in reset and
+moved on arrival, while no list entry is free. After ``plan_close`` an enqueue
+also waits while a re-read of its cell is in flight in the slice. Ready is also low in reset and
 until initialisation is done (see Resets), and the enqueue port is closed
 during the route phase of a plan (see Route port).
 
@@ -514,6 +515,10 @@ copy is what the return port transfers.
      - The enqueue port is closed from the slice's sight of ``route_hold`` until
        after the last beat is transferred. Enqueues accepted before that are
        classified (moved on arrival if they meet F) before the first beat.
+   * - Enqueue after ``plan_close`` of a cell whose re-read is pending
+     - The enqueue waits while the read of its cell is in flight, and its
+       write cancels the pending re-read. No copy of the plan carries its
+       destinations (MC9).
    * - Route beats and the next plan
      - The next plan is broadcast only after every slice has drained the
        current one.

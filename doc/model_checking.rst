@@ -26,10 +26,9 @@ Configurations are selected by constants at the head of each model, which
 ``make model`` rewrites in a copy: ``ECO`` (base design or ECO revision),
 ``MUTANT`` (0 for the specified design, any other value breaks exactly one
 rule), and in the pipeline model ``PROGRESS``, ``ENQUEUES``, ``CELLS``,
-``RTL_REREAD`` (the slice as built) and ``ENQUEUE_WAIT`` (the rule proposed
-for MC9).
+and ``RTL_REREAD`` (the slice as built).
 
-.. list-table:: Last run of ``make model`` (8 min 5 s in all)
+.. list-table:: Last run of ``make model`` (7 min 19 s of runs)
    :header-rows: 1
 
    * - Configuration
@@ -49,7 +48,7 @@ for MC9).
      - pass
      - 1,124,216
      - 10,254,595
-     - 98 s
+     - 103 s
    * - pipeline, ECO revision
      - pass
      - pass
@@ -61,51 +60,59 @@ for MC9).
      - pass
      - 12,209
      - 107,968
-     - 5 s
-   * - pipeline, slice as built (MC9)
-     - fail
-     - fail
-     - 510,479
-     - 3,068,698
-     - 31 s
-   * - pipeline, slice as built with the MC9 wait
+     - 6 s
+   * - pipeline, slice as built
      - pass
      - pass
-     - 1,431,355
-     - 10,069,403
-     - 112 s
-   * - pipeline, slice as built with the MC9 wait, progress (one enqueue)
+     - 1,431,313
+     - 10,069,240
+     - 111 s
+   * - pipeline, slice as built, progress (one enqueue)
      - pass
      - pass
      - 17,692
      - 123,508
-     - 8 s
+     - 7 s
    * - message model without route_hold (``MUTANT=2``)
      - fail
      - fail
-     - 1,613
-     - 3,576
+     - 1,007
+     - 1,999
      - 0 s
    * - pipeline without the dequeue-behind-enqueue wait (``MUTANT=3``)
      - fail
      - fail
-     - 2,153
-     - 9,078
-     - 0 s
+     - 2,007
+     - 8,545
+     - 1 s
    * - slice as built, enqueue moved while a re-read of its cell is pending
        (``MUTANT=7``)
      - fail
      - fail
-     - 265,813
-     - 1,455,357
-     - 18 s
+     - 278,928
+     - 1,546,994
+     - 16 s
    * - slice as built, sweep read of a cell whose dequeue waits in its port
        (``MUTANT=8``)
      - fail
      - fail
-     - 469
-     - 1,814
+     - 7,151
+     - 24,653
      - 0 s
+   * - slice as built, enqueue after plan_close not held for the reads of its
+       cell (``MUTANT=9``)
+     - fail
+     - fail
+     - 451,526
+     - 2,588,623
+     - 26 s
+   * - slice as built, re-read slot not cleared by an enqueue after plan_close
+       (``MUTANT=10``)
+     - fail
+     - fail
+     - 1,057,251
+     - 7,041,873
+     - 75 s
 
 State counts of a run on two threads vary by a few percent between runs,
 because the threads share the search. A failing run stops at the first error
@@ -242,21 +249,22 @@ parts of the RTL are modelled as built:
   the head gives no copy in the L cycle of a dequeue of its cell. The return
   register withholds a copy of the cell of a dequeue in its L cycle.
 * ``sweep_done`` ignores the re-reads of moved enqueues.
+* After ``plan_close`` an enqueue waits while a read of its cell is at the
+  bank or stale in R, and its write clears the re-read slot of its cell,
+  whose credit returns a cycle late (MC9).
 
 The slot count is scaled with the list to two slots. The RTL's own checks
 become assertions: a stale read or a moved enqueue that finds no free slot,
 both taking the same slot, a credit returned twice, and a list entry written
 without a credit. To finish within five minutes the configuration runs with
 three cells (cells 0 and 2 share bank 0), so requests still meet on one cell
-and on one bank. With four cells the run with the MC9 wait passed with
-3,042,872 states in 316 s. The initialisation timing is the model's own, one
+and on one bank. The initialisation timing is the model's own, one
 cycle later than the RTL's, and the ECO is not modelled for the slice as
 built.
 
-The slice as built fails with MC9 (see Findings). With ``ENQUEUE_WAIT``, the
-rule proposed for MC9, every property holds, including progress. The RTL has
-not been changed, so ``make model`` expects the slice as built to fail until
-it takes the rule.
+Every property holds, including progress. Without the MC9 rule the slice as
+built failed with MC9 (see Findings), and each half of the rule removed
+alone fails with it again (see Broken rules).
 
 
 Decisions made while writing the models
@@ -386,9 +394,11 @@ plan.
        next re-read finds the new residue, and destination 1 of a cell
        enqueued after plan_close is returned although the QM routes it by
        the new routes.
-     - Proposed, not yet in the RTL: after plan_close an enqueue waits in
-       its port while a read of its cell is in a slot, at the bank or in R.
-       The old cell is free, so that read finds nothing to move.
+     - After plan_close an enqueue waits in its port while a read of its
+       cell is at the bank or stale in R, and its write clears the re-read slot
+       of its cell. The old cell is free, so that re-read would find nothing
+       to move. Waiting for the slot as well deadlocks: a dequeue of the new
+       cell waits behind the enqueue and holds the re-read back.
 
 Two more counterexamples came from faults of the model alone: a read of an
 unset pulse in the message model's pulse queue, and a route beat read from an
@@ -465,9 +475,15 @@ fails. The runs used before the last edits of each model give the following.
      - returned destination already dequeued
      - 469
    * - pipeline, slice as built
-     - enqueue after plan_close waits for the reads of its cell (MC9)
+     - enqueue after plan_close waits for the reads of its cell at the bank
+       and a stale one in R (MC9)
      - returned destination not moved by this plan
-     - 510,479
+     - 451,526
+   * - pipeline, slice as built
+     - enqueue write after plan_close clears the re-read slot of its cell
+       (MC9)
+     - returned destination not moved by this plan
+     - 1,057,251
 
 
 Bench cases
@@ -540,8 +556,8 @@ not run them as written. The nearest runs are ``enq_window`` (MC1, MC4, MC9),
        both destinations) is presented and the re-read of c is issued.
        Cycle n+11: dequeue (c, destination 0) is accepted.
      - No copy of c after plan_close. The residue of c ends with destination
-       1 only. The slice as built returns (c, group 0, destination 1) at
-       edge n+21.
+       1 only. Without the MC9 rule the slice returned (c, group 0,
+       destination 1) at edge n+21.
    * - MC8
      - A plan whose failed link leaves every destination stranded, then a
        second fault while ``ret_ready`` is held low during the first plan's

@@ -297,6 +297,13 @@ its cell is pending in a slot or as a stale read at R, because that re-read
 will read its mask. One slot per cell thus gives an older stale read of a cell
 and the move of its new enqueue a single read (MC4).
 
+After ``plan_close`` the QM routes new cells by the new routes, so no read of
+the plan may see an enqueue accepted then. Such an enqueue finds its cell
+free, and a re-read of the cell would find nothing to move. The enqueue waits
+in its port while a read of its cell is at the bank, where a dequeue of the
+new cell could make it stale, or is stale in R. Its write clears the re-read
+slot of the cell, whose credit is freed one cycle later (MC9).
+
 ``route_hold`` closes the enqueue port and lets the accepted enqueues drain
 through classification before the route beats are offered. ``enq_quiet``
 reports that this is done.
@@ -595,6 +602,10 @@ MC5       the ECO clears the mask of every open dequeue of the cell (The ECO)
 MC6       no request reaches a bank before initialisation has landed
           (Slice, Plan and status)
 MC7       the younger of two requests of one cell waits (Slice, Ports)
+MC9       after ``plan_close`` an enqueue waits for the reads of its cell at
+          the bank and a stale one in R, and its write clears the cell's
+          re-read slot
+          (Slice, Enqueues)
 ========  ================================================================
 
 The slice as built differs from the pipeline model in two choices that

@@ -71,6 +71,7 @@ module lfe_slice
   logic [NUM_DEST-1:0] enq_head_mask;
   logic enq_blocked;
   logic enq_swept;
+  logic enq_wait;
   logic enq_arrival;
   logic enq_grant;
 
@@ -281,7 +282,9 @@ module lfe_slice
     .l_discard     (l_discard),
     .list_free     (list_free),
     .enq_cell      (enq_head_cell),
+    .enq_grant     (enq_grant),
     .enq_swept     (enq_swept),
+    .enq_wait      (enq_wait),
     .arrival_wait  (arrival_wait),
     .arrival_grant (arrival_grant),
     .arrival_ok    (arrival_ok),
@@ -310,7 +313,7 @@ module lfe_slice
     .sweep_req     (sweep_req),
     .sweep_go      (sweep_go),
     .sweep_cell    (sweep_cell),
-    .enq_valid     (enq_head_valid & ~enq_blocked),
+    .enq_valid     (enq_head_valid & ~enq_blocked & ~enq_wait),
     .enq_arrival   (enq_arrival),
     .arrival_ok    (arrival_ok),
     .enq_cell      (enq_head_cell),

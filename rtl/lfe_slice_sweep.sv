@@ -33,7 +33,9 @@ module lfe_slice_sweep
 
   // enqueue classification
   input  logic [CELL_W-1:0] enq_cell,
+  input  logic              enq_grant,
   output logic              enq_swept,
+  output logic              enq_wait,
   input  logic              arrival_wait,
   input  logic              arrival_grant,
   output logic              arrival_ok,
@@ -71,6 +73,7 @@ module lfe_slice_sweep
   logic [COUNT_W-1:0] used_now;
   logic [1:0] taken_q;
   logic discard_q;
+  logic drop_q;
   logic [DEMAND_W-1:0] demand;
 
   logic [SLOTS:0][CELL_W-1:0] cand_cell;
@@ -89,7 +92,10 @@ module lfe_slice_sweep
   logic [SLOT_W-1:0] stale_index;
   logic [SLOT_W-1:0] arrival_index;
   logic [SLOTS-1:0] enq_match;
+  logic stale_hit;
   logic pending;
+  logic in_flight;
+  logic drop;
   logic finished;
 
   assign running = ~pointer[CELL_W];
@@ -191,7 +197,7 @@ module lfe_slice_sweep
       for (int j = 0; j < SLOTS; j++) begin
         if ((stale_alloc && (stale_index == SLOT_W'(j))) || (arrival_grant && (arrival_index == SLOT_W'(j)))) begin
           slot_valid[j] <= 1'b1;
-        end else if (slot_go && (slot_pick == SLOT_W'(j))) begin
+        end else if ((slot_go && (slot_pick == SLOT_W'(j))) || (drop && enq_match[j])) begin
           slot_valid[j] <= 1'b0;
         end
       end
@@ -231,12 +237,15 @@ module lfe_slice_sweep
     if (reset) begin
       taken_q <= '0;
       discard_q <= 1'b0;
+      drop_q <= 1'b0;
       used <= '0;
     end else begin
       taken_q <= 2'(pointer_go) + 2'(arrival_grant);
       discard_q <= l_discard;
+      drop_q <= drop & |enq_match;
       used <= used_now
             - COUNT_W'(discard_q)
+            - COUNT_W'(drop_q)
             - COUNT_W'(stale_merge)
             - COUNT_W'(list_free);
     end
@@ -268,8 +277,17 @@ module lfe_slice_sweep
     end
   end
 
-  assign pending = |enq_match | (stale_in & (r_cell == enq_cell));
+  assign stale_hit = stale_in & (r_cell == enq_cell);
+  assign pending = |enq_match | stale_hit;
   assign enq_swept = window_open & ({1'b0, enq_cell} < pointer) & ~pending;
+
+  // after plan_close an enqueue waits for the reads of its cell at the bank
+  // and the stale one in R, and its write clears the slot of the cell (MC9)
+  assign in_flight = (issue_valid & (issue_cell == enq_cell))
+                   | (sw_valid & (sw_cell == enq_cell))
+                   | stale_hit;
+  assign enq_wait = ~window_open & in_flight;
+  assign drop = ~window_open & enq_grant;
 
   // status
   assign idle = ~issue_valid & ~sw_valid & ~|slot_valid;

@@ -18,8 +18,6 @@ const
   -- true replaces the move on arrival, the read issue and the bank order by those of the slice as built
   RTL_REREAD: false;
   SLOTS: 2;
-  -- true holds an enqueue after plan_close while a read of its cell is pending (the MC9 fix)
-  ENQUEUE_WAIT: false;
 
   -- 0 runs the design as specified, any other value breaks one rule
   MUTANT: 0;
@@ -170,6 +168,7 @@ var
   used: 0..LIST_DEPTH;
   taken_last: 0..2;
   discard_last: boolean;
+  drop_last: boolean;
   head_taken: array[group_t] of boolean;
   withdraw: boolean;
   deq_turn: boolean;
@@ -412,10 +411,9 @@ begin
          endexists;
 end;
 
-function reread_pending(c: cell_t): boolean;
+function read_in_flight(c: cell_t): boolean;
 begin
-  return (r.valid & r.cell = c) |
-         (exists j: reread_t do slots[j].valid & slots[j].cell = c endexists) |
+  return (r.valid & r.stale & r.cell = c) |
          exists i: bank_t do
            (pin[i].op = OP_SWEEP & pin[i].cell = c) | (sram[i].op = OP_SWEEP & sram[i].cell = c)
          endexists;
@@ -569,6 +567,7 @@ begin
   used := 0;
   taken_last := 0;
   discard_last := false;
+  drop_last := false;
   for g: group_t do
     head_taken[g] := false;
   endfor;
@@ -1160,6 +1159,8 @@ var
   enq_grant: boolean;
   deq_grant: boolean;
   arrival_grant: boolean;
+  slot_drop: boolean;
+  drop_index: reread_t;
   stale_in: boolean;
   stale_merge: boolean;
   stale_alloc: boolean;
@@ -1207,7 +1208,8 @@ begin
       if deq_p.cell = c then enq_blocked := true; endif;
     endif;
     if dequeue_in_flight(c) then enq_blocked := true; endif;
-    if ENQUEUE_WAIT & !window & reread_pending(c) then enq_blocked := true; endif;
+    -- after plan_close an enqueue waits for the reads of its cell at the bank and a stale one in R (MC9)
+    if !window & read_in_flight(c) & MUTANT != 9 then enq_blocked := true; endif;
   endif;
   deq_blocked := false;
   if deq_head.valid then
@@ -1347,6 +1349,20 @@ begin
   deq_grant := deq_want & !(clash & !deq_turn);
   arrival_grant := enq_grant & enq_arrival;
 
+  -- after plan_close an enqueue write clears the re-read slot of its cell, which
+  -- would read the new mask, and frees its credit a cycle late (MC9)
+  slot_drop := false;
+  if enq_grant & !window & MUTANT != 10 then
+    for j: reread_t do
+      if slots[j].valid then
+        if slots[j].cell = enq_head.cell then
+          slot_drop := true;
+          drop_index := j;
+        endif;
+      endif;
+    endfor;
+  endif;
+
   if enq_grant then
     b := bank_of(enq_head.cell);
     next_pin[b].op := OP_ENQ_WRITE;
@@ -1474,6 +1490,10 @@ begin
   if slot_go then
     clear_slot(slots[slot_pick]);
   endif;
+  if slot_drop then
+    assert !(slot_go & slot_pick = drop_index) "cleared slot issued";
+    clear_slot(slots[drop_index]);
+  endif;
   if stale_merge then
     for j: reread_t do
       if slots[j].valid then
@@ -1495,10 +1515,11 @@ begin
   endif;
 
   -- credits, taken a cycle late and returned by the head, a merge or an empty entry
-  assert used_now >= (discard_last ? 1 : 0) + (stale_merge ? 1 : 0) + (list_free ? 1 : 0) "list credit returned twice";
-  used := used_now - (discard_last ? 1 : 0) - (stale_merge ? 1 : 0) - (list_free ? 1 : 0);
+  assert used_now >= (discard_last ? 1 : 0) + (drop_last ? 1 : 0) + (stale_merge ? 1 : 0) + (list_free ? 1 : 0) "list credit returned twice";
+  used := used_now - (discard_last ? 1 : 0) - (drop_last ? 1 : 0) - (stale_merge ? 1 : 0) - (list_free ? 1 : 0);
   taken_last := (pointer_go ? 1 : 0) + (arrival_grant ? 1 : 0);
   discard_last := l_discard;
+  drop_last := slot_drop;
 
   -- O: a copy of the cell of a dequeue in its L cycle is withheld and loses the dequeue's destinations
   if copy.valid then
