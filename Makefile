@@ -83,3 +83,4 @@ ci:
 
 # placement, routing and hand-off
 -include flow/flow.mk
+-include checks.mk

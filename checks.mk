@@ -1,0 +1,88 @@
+CHECKS := build/checks
+CHECK_SESSION = $(OPENROAD_EXE) -exit -no_init -threads 3
+CHECK_LEVELS := lfe_slice lfe_route_map lfe_top
+PARTITION_LEVELS := lfe_slice lfe_route_map
+
+# latest stage of a level, or the one named by CHECK_STAGE
+STAGES := 3_place 4_cts 5_route 6_final
+latest_stage = $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(call results,$(1))/$(stage).odb),$(stage))))
+check_stage = $(or $(CHECK_STAGE),$(call latest_stage,$(1)))
+check_netlist = $(CHECKS)/netlists/$(1)_$(call check_stage,$(1)).v
+
+define netlist_rule
+$(CHECKS)/netlists/$(1)_%.v: $(call results,$(1))/%.odb
+	@mkdir -p $$(@D)
+	ODB=$$< NETLIST=$$@ $$(CHECK_SESSION) flow/scripts/write_netlist.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(CHECKS)/netlists/$(1)_.v:
+	@echo "$(1): no placed database in $(call results,$(1))"; exit 1
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_rule,$(level))))
+
+# flat timing of the routed levels, every mode at the slow and fast corners
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_128x64.lib
+LIBS_slow = $(call corner_libs,SS)
+LIBS_fast = $(call corner_libs,FF)
+ROUTED = $(foreach level,$(CHECK_LEVELS),$(call results,$(level))/6_final.v $(call results,$(level))/6_final.spef)
+FLAT_PARASITICS = $(foreach instance,0 1 2 3,u_slice$(instance) $(call results,lfe_slice)/6_final.spef) \
+	u_route_map $(call results,lfe_route_map)/6_final.spef . $(call results,lfe_top)/6_final.spef
+
+flat_timing = MODE=$(1) CORNER=$(2) LIBS="$(LIBS_$(2))" NETLISTS="$(3)" TOP=lfe_top PARASITICS="$(4)" SDC=$(5) \
+	$(CHECK_SESSION) scripts/flat_timing.tcl > $(CHECKS)/flat/$(6)_$(1)_$(2).log 2>&1; status=$$?; \
+	grep -E "^flat timing|^Error" $(CHECKS)/flat/$(6)_$(1)_$(2).log || echo "flat timing $(1) $(2): no result";
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@missing=0; for file in $(ROUTED); do \
+		test -f $$file || { echo "flat timing: not routed yet, $$file is missing"; missing=1; }; done; \
+	test $$missing = 0
+	@failed=0; $(foreach mode,func shift,$(foreach corner,slow fast,\
+		$(call flat_timing,$(mode),$(corner),$(filter %.v,$(ROUTED)),$(FLAT_PARASITICS),constraints/lfe_top.$(mode).sdc,lfe_top) \
+		test $$status = 0 || failed=1;)) exit $$failed
+
+# the clock net alone stands in for the case's parasitics
+FLAT_BAD = tests/cases/flat_timing_bad
+flat-timing-bad:
+	@mkdir -p $(CHECKS)/flat
+	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n\n*D_NET clk 0.5\n*CONN\n*P clk I\n*CAP\n1 clk 0.5\n*END\n' case > $(CHECKS)/flat/case.spef
+	@! ( $(call flat_timing,func,slow,$(FLAT_BAD)/lfe_top.v $(FLAT_BAD)/lfe_part.v,u_part $(CHECKS)/flat/case.spef . $(CHECKS)/flat/case.spef,$(FLAT_BAD)/lfe_top.sdc,case) \
+		exit $$status )
+
+# share of SLVT cells
+.PHONY: check-vt check-vt-bad
+check-vt: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	python3 scripts/check_vt.py --top lfe_top --netlist $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_netlist,$(level)))
+
+check-vt-bad:
+	! python3 scripts/check_vt.py --netlist lfe_slice=tests/cases/vt_bad/lfe_slice.v
+
+# clock insertion and skew, each partition from its own database and the top through its partitions' pins
+clock_stage = $(filter-out 3_place,$(call check_stage,$(1)))
+clock_parasitics = $(if $(filter 6_final,$(call clock_stage,$(1))),$(call results,$(1))/6_final.spef)
+VIEWS_slow = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_slow.lib)
+VIEWS_fast = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_fast.lib)
+
+define clock_rule
+$(CHECKS)/clock/$(1)_$(2).txt: FORCE
+	@mkdir -p $$(@D)
+	@test -n "$$(call clock_stage,$(1))" || { echo "clock tree: $(1) has none yet, its latest stage is $$(call check_stage,$(1))"; exit 1; }
+	ODB=$$(call results,$(1))/$$(call clock_stage,$(1)).odb SDC=constraints/$(1).func.sdc \
+		SPEF=$$(call clock_parasitics,$(1)) LIBS="$$(LIBS_$(2)) $(if $(filter lfe_top,$(1)),$$(VIEWS_$(2)))" PARTITIONS="$(PARTITION_LEVELS)" \
+		PLATFORM_DIR=$$(PLATFORM_DIR) OUTPUT=$$@ $$(CHECK_SESSION) scripts/check_clock.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,slow fast,$(eval $(call clock_rule,$(level),$(corner)))))
+
+.PHONY: check-clock check-clock-slow check-clock-fast check-clock-bad
+check-clock: check-clock-slow check-clock-fast
+
+check-clock-slow check-clock-fast: check-clock-%: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/clock/$(level)_%.txt)
+	python3 scripts/check_clock.py --corner $* --top $(CHECKS)/clock/lfe_top_$*.txt \
+		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CHECKS)/clock/$(level)_$*.txt)
+
+CLOCK_BAD = tests/cases/clock_bad
+check-clock-bad:
+	! python3 scripts/check_clock.py --corner slow --top $(CLOCK_BAD)/lfe_top.txt \
+		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CLOCK_BAD)/$(level).txt)

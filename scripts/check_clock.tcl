@@ -1,0 +1,67 @@
+foreach name {ODB SDC LIBS OUTPUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "clock tree: $name is not given"
+    exit 1
+  }
+}
+
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics where the level is routed, estimated ones after the tree
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Latest arrivals of the rising clock at register clock pins, from each clock's source pin. The
+# banks are clocked early on purpose and clock gates are no sinks, so both are left out.
+set partitions {}
+if {[info exists ::env(PARTITIONS)]} {
+  set partitions $::env(PARTITIONS)
+}
+set output [open $::env(OUTPUT) w]
+set found 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro] || [string match ICG* $master]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  incr found
+  puts $output [format "registers %s %d %.1f %.1f" $name [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# clock pins of the partitions placed in this level
+foreach instance [get_cells -quiet *] {
+  if {[get_property $instance ref_name] ni $partitions} {
+    continue
+  }
+  set pin [get_pins [get_full_name $instance]/clk]
+  puts $output [format "partition %s %s %.1f" [get_full_name $instance] [get_property $instance ref_name] \
+    [get_property $pin arrival_max_rise]]
+}
+close $output
+
+if {$found == 0} {
+  puts "clock tree: no register has a clock arrival"
+  exit 1
+}
