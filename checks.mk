@@ -3,6 +3,9 @@ CHECK_SESSION = $(OPENROAD_EXE) -exit -no_init -threads 3
 CHECK_LEVELS := lfe_slice lfe_route_map lfe_top
 PARTITION_LEVELS := lfe_slice lfe_route_map
 
+include tools/scan_sim.mk
+include tools/xcheck.mk
+
 # latest stage of a level, or the one named by CHECK_STAGE
 STAGES := 3_place 4_cts 5_route 6_final
 latest_stage = $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(call results,$(1))/$(stage).odb),$(stage))))
@@ -18,6 +21,47 @@ $(CHECKS)/netlists/$(1)_.v:
 	@echo "$(1): no placed database in $(call results,$(1))"; exit 1
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_rule,$(level))))
+
+# the kit's cell models, renamed for each threshold voltage
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODEL_FILES = $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_MODELS = $(foreach vt,R L SL,$(CHECKS)/cells/cells_$(vt).v)
+
+$(CHECKS)/cells/cells_R.v: $(KIT_MODEL_FILES)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v: $(CHECKS)/cells/cells_%.v: $(CHECKS)/cells/cells_R.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+# scan shift through every chain, each level alone and the top with its partitions
+SCAN_NETLISTS_lfe_slice = $(call check_netlist,lfe_slice)
+SCAN_NETLISTS_lfe_route_map = $(call check_netlist,lfe_route_map)
+SCAN_NETLISTS_lfe_top = $(foreach level,lfe_top $(PARTITION_LEVELS),$(call check_netlist,$(level)))
+
+.PHONY: scan-sim $(addprefix scan-sim-,$(CHECK_LEVELS)) scan-sim-bad
+scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
+
+define scan_rule
+scan-sim-$(1): $$(SCAN_NETLISTS_$(1)) $$(CELL_MODELS)
+	python3 tests/scan/scan_chains.py --top $(1) --out $(CHECKS)/scan/$(1) --netlist $$(SCAN_NETLISTS_$(1))
+	$$(call scan_simulation,$(CHECKS)/scan/$(1),$$(SCAN_NETLISTS_$(1)) $$(CELL_MODELS) $$(RTL_MODELS))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rule,$(level))))
+
+SCAN_BAD = tests/cases/scan_bad/scan_bad.v
+scan-sim-bad: $(CELL_MODELS)
+	python3 tests/scan/scan_chains.py --top scan_bad --out $(CHECKS)/scan/scan_bad --netlist $(SCAN_BAD)
+	! ( $(call scan_simulation,$(CHECKS)/scan/scan_bad,$(SCAN_BAD) $(CELL_MODELS)) )
+
+# no control output unknown after reset, on the RTL
+.PHONY: xcheck xcheck-bad
+xcheck:
+	$(call xcheck_simulation,$(CHECKS)/xcheck/rtl,$(RTL_ALL) $(RTL_MODELS))
+
+xcheck-bad:
+	! ( $(call xcheck_simulation,$(CHECKS)/xcheck/bad,rtl/lfe_pkg.sv tests/cases/xcheck_bad/lfe_top.sv) )
 
 # flat timing of the routed levels, every mode at the slow and fast corners
 NLDM = $(PLATFORM_DIR)/lib/NLDM
@@ -86,3 +130,13 @@ CLOCK_BAD = tests/cases/clock_bad
 check-clock-bad:
 	! python3 scripts/check_clock.py --corner slow --top $(CLOCK_BAD)/lfe_top.txt \
 		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CLOCK_BAD)/$(level).txt)
+
+# every check above on the latest stage, then the floorplan check, which holds utilization and channels
+OWN_CHECKS = scan-sim xcheck flat-timing check-vt check-clock check-floorplan
+.PHONY: own-checks own-checks-bad
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
+
+own-checks-bad: scan-sim-bad xcheck-bad flat-timing-bad check-vt-bad check-clock-bad
