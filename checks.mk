@@ -136,7 +136,7 @@ OWN_CHECKS = scan-sim xcheck flat-timing check-vt check-clock check-floorplan
 .PHONY: own-checks own-checks-bad
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
-		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		echo "== $$check"; $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
 
 own-checks-bad: scan-sim-bad xcheck-bad flat-timing-bad check-vt-bad check-clock-bad
