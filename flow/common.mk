@@ -37,8 +37,21 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/eco_room.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.010
+
+# clock tree
+# Timing is repaired once the banks hang on the tree and the SDC is read again, so that
+# port budgets count from the registers' mean arrival. Repair leaves out its last gasp,
+# which may change the tree, to keep the skew as built. The hold margin is in ps and
+# covers flat timing, which reads hold inside a block a few ps worse.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40 -max_slew 60
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export LFE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 6
+export SKIP_LAST_GASP = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_room.tcl

@@ -70,6 +70,20 @@ gpl-slice gpl-route-map gpl-top:
 	$(call orfs,$(LEVEL)) 3_3_place_gp
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/gpl_checks.tcl RUN_LOG_NAME_STEM=gpl_checks
 
+# clock tree and global routing of a partition, to judge, then detailed routing and GDS
+.PHONY: grt-slice grt-route-map route-slice route-route-map
+grt-slice route-slice: LEVEL = lfe_slice
+grt-route-map route-route-map: LEVEL = lfe_route_map
+grt-slice route-slice: place-slice
+grt-route-map route-route-map: place-route-map
+
+grt-slice grt-route-map:
+	$(call orfs,$(LEVEL)) grt
+
+route-slice route-route-map:
+	$(call orfs,$(LEVEL)) finish
+	cp $(call results,$(LEVEL))/6_final.def $(call results,$(LEVEL))/6_final.gds $(FLOW_BUILD)/$(LEVEL)/
+
 %/3_place.def: %/3_place.odb
 	ODB=$< DEF=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_def.tcl
 
@@ -100,6 +114,15 @@ place-timing:
 		$(call orfs,$$level) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 			> /dev/null || exit 1; \
 		echo "$$level: $$(head -2 $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/place_timing.rpt | tr '\n' ' ')"; \
+	done
+
+# timing of the routed partitions, from their own extraction read at each corner
+.PHONY: route-timing
+route-timing:
+	for level in lfe_slice lfe_route_map; do \
+		$(call orfs,$$level) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/route_timing.tcl RUN_LOG_NAME_STEM=route_timing \
+			| grep '^latency' || exit 1; \
+		echo "$$level: $$(head -4 $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/route_timing.rpt | tr '\n' ' ')"; \
 	done
 
 # pictures of the placed levels, drawn fine enough to show the cells and then scaled down

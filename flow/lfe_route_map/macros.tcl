@@ -26,11 +26,17 @@ set height [expr {[[$map getMaster] getHeight] / double($dbu)}]
 place_macro -macro_name [$map getName] -location [list $west [expr {$north - $height}]] -orientation MY
 $map setPlacementStatus FIRM
 
-# reachability banks stacked at the east edge, pins west, bank 0 on top
+# Reachability banks are stacked at the east edge, pins west, bank 0 on top. They stand
+# 20 M4 pitches apart, because a wire to a pin at the foot of one bank broke the M4
+# spacing to the bank below where they abutted.
 set top $north
+set gap [expr {20 * $pitch}]
 foreach bank [lsort -integer -index 0 $reach] {
   set inst [lindex $bank 1]
   set master [$inst getMaster]
+  if {$top != $north} {
+    set top [expr {$top - $gap}]
+  }
   set top [expr {$top - [$master getHeight] / double($dbu)}]
   set x [expr {[$core xMax] / double($dbu) - [$master getWidth] / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $x $top] -orientation R0

@@ -10,7 +10,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # placement
 export SCAN_CHAINS = clk:0-11
 export ECO_ROOM_CELLS = u_read.r_* u_dequeue.deq_mask* u_dequeue.w_mask*
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 
 # routing
 export MAX_ROUTING_LAYER = M6

@@ -21,6 +21,11 @@ STEPS = [
     ("3_3_place_gp", "place"),
     ("3_4_place_resized", "place"),
     ("3_5_place_dp", "place"),
+    ("4_1_cts", "cts"),
+    ("5_1_grt", "grt"),
+    ("5_2_route", "route"),
+    ("5_3_fillcell", "route"),
+    ("6_1_fill", "final"),
 ]
 
 # variables read by one step only; the synthesis step also loads the LEFs into its database

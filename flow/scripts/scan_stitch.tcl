@@ -135,17 +135,44 @@ foreach spec $::env(SCAN_CHAINS) {
         $output connect $net
       }
     }
+    # Each scan output gets a buffer at its port, which port buffering leaves out on ports
+    # that the RTL ties low. A buffer that the port already has is fed from the chain.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-      foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal]} {
+    set port_net [$scan_out getNet]
+    set port_buffer {}
+    if {$port_net ne "NULL"} {
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $scan_out disconnect
+          set port_net "NULL"
+          break
+        }
+      }
+    }
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+      $scan_out connect $port_net
+    }
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set port_buffer [$iterm getInst]
+        } else {
           $iterm disconnect
         }
       }
-      $scan_out disconnect
     }
-    $scan_out connect $net
+    if {$port_buffer eq {}} {
+      set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buffer_$index"]
+      set core [$block getCoreArea]
+      set box [$scan_out getBBox]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+      $port_buffer setLocation $x $y
+      $port_buffer setPlacementStatus PLACED
+      [$port_buffer findITerm Y] connect $port_net
+    }
+    connect_input [$port_buffer findITerm A] $net
     puts "scan: chain $index in $domain, [llength $order] flops"
   }
 }
@@ -153,3 +180,5 @@ foreach spec $::env(SCAN_CHAINS) {
 dict for {domain members} $flops {
   error "scan: [llength $members] flops clocked by '$domain' are on no chain"
 }
+
+global_connect

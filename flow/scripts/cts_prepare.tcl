@@ -1,0 +1,21 @@
+# the flow sources this inside a procedure
+global bank_clocks
+
+source $::env(FLOW_DIR)/scripts/eco_room.tcl
+
+# clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the banks a macro tree of their own, clocked far ahead of
+# the registers. Their clock pins leave the clock net here and join the register tree
+# once it is built.
+set bank_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend bank_clocks [$inst getName]
+  $pin disconnect
+}
+puts "cts: [llength $bank_clocks] bank clock pins taken off the clock net"
