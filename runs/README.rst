@@ -4,11 +4,12 @@ Runs
 Each row is one run of a level through placement (``make place``) or further. Setup
 figures are taken at the slow corner (SS, 0.63 V, 100 C). At placement they come from
 the report of ``make place-timing``, after detailed placement, with ideal clocks and
-placement parasitics. Hold is judged only once the clock tree is built, at the fast
-corner (FF, 0.77 V, 25 C), and overflow and DRC counts exist only for routed runs.
-Utilization is given at the start
-(synthesized cells and macros over the core) and after placement (scan flops, taps and
-repair buffers included). The SRAM views are typical only, with the constraints'
+placement parasitics. Routed figures come from the slack check of sign-off on the
+final DEF, with extracted parasitics, and the overflow is that left at the end of global
+routing. Hold is judged only once the clock tree is built, at the fast corner (FF,
+0.77 V, 25 C). Utilization is given at the start (synthesized cells and macros over the
+core) and after the last stage run (scan flops, taps, clock and repair buffers
+included, fill left out). The SRAM views are typical only, with the constraints'
 derate, so every figure that crosses a bank is an estimate.
 
 .. list-table::
@@ -242,3 +243,27 @@ derate, so every figure that crosses a bank is an estimate.
      - n/a / 61
      - 443.23 x 324.00
      - `<place-07.rst>`_
+   * - route-01
+     - slice
+     - 6_final
+     - +47.9
+     - 0
+     - +6.5
+     - 4 edges (1 track each over the reserve)
+     - 0
+     - 29,175
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<route-01.rst>`_
+   * - route-01
+     - route map unit
+     - 6_final
+     - +27.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 21,863
+     - 51.4 / 58
+     - 100.66 x 101.52
+     - `<route-01.rst>`_
