@@ -50,7 +50,7 @@ place-route-map gpl-route-map: LEVEL = lfe_route_map
 place-route-map gpl-route-map: OUTLINE = $(MAP_OUTLINE)
 place-top gpl-top: LEVEL = lfe_top
 place-top gpl-top: OUTLINE = $(TOP_OUTLINE)
-place-top gpl-top: place-slice place-route-map
+place-top gpl-top: route-slice route-route-map
 
 # netlists: synthesized first where the including makefile knows how, by its relative names
 SYNTH_NAME = $(patsubst $(CURDIR)/%,%,$(SYNTH_ROOT))
@@ -70,17 +70,20 @@ gpl-slice gpl-route-map gpl-top:
 	$(call orfs,$(LEVEL)) 3_3_place_gp
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/gpl_checks.tcl RUN_LOG_NAME_STEM=gpl_checks
 
-# clock tree and global routing of a partition, to judge, then detailed routing and GDS
-.PHONY: grt-slice grt-route-map route-slice route-route-map
+# clock tree and global routing of a level, to judge, then detailed routing and GDS
+.PHONY: grt-slice grt-route-map grt-top route-slice route-route-map route-top route
+route: route-slice route-route-map route-top
 grt-slice route-slice: LEVEL = lfe_slice
 grt-route-map route-route-map: LEVEL = lfe_route_map
+grt-top route-top: LEVEL = lfe_top
 grt-slice route-slice: place-slice
 grt-route-map route-route-map: place-route-map
+grt-top route-top: place-top
 
-grt-slice grt-route-map:
+grt-slice grt-route-map grt-top:
 	$(call orfs,$(LEVEL)) grt
 
-route-slice route-route-map:
+route-slice route-route-map route-top:
 	$(call orfs,$(LEVEL)) finish
 	cp $(call results,$(LEVEL))/6_final.def $(call results,$(LEVEL))/6_final.gds $(FLOW_BUILD)/$(LEVEL)/
 
@@ -93,15 +96,15 @@ route-slice route-route-map:
 %/3_3_place_gp.v: %/3_3_place_gp.odb
 	ODB=$< NETLIST=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_netlist.tcl
 
-# partition views for the top and its sign-off, one corner a session
+# partition views of the routed layout for the top and its sign-off, one corner a session
 .PHONY: views
 views: $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
 
 define views_rule
-$(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/3_place.odb
-	grep -v set_driving_cell $(call results,$(1))/1_2_yosys.sdc > $(FLOW_BUILD)/$(1)/views.sdc
+$(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
 	for corner in slow typical fast; do \
-		LFE_SDC_VIEW=1 LEVEL=$(1) CORNER=$$$$corner ODB=$$< SDC=$(FLOW_BUILD)/$(1)/views.sdc VIEWS=$(FLOW_BUILD)/$(1) \
+		LFE_SDC_VIEW=1 LEVEL=$(1) CORNER=$$$$corner ODB=$$< SPEF=$(call results,$(1))/6_final.spef \
+		SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc VIEWS=$(FLOW_BUILD)/$(1) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_views.tcl || exit 1; \
 	done
 endef

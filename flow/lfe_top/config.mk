@@ -4,6 +4,7 @@ export DESIGN_NICKNAME = lfe_top
 MACRO_LEFS = $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
 MACRO_SLOW_LIBS = $(FLOW_BUILD)/lfe_slice/lfe_slice_slow.lib $(FLOW_BUILD)/lfe_route_map/lfe_route_map_slow.lib
 MACRO_FAST_LIBS = $(FLOW_BUILD)/lfe_slice/lfe_slice_fast.lib $(FLOW_BUILD)/lfe_route_map/lfe_route_map_fast.lib
+export ADDITIONAL_GDS = $(FLOW_BUILD)/lfe_slice/6_final.gds $(FLOW_BUILD)/lfe_route_map/6_final.gds
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 

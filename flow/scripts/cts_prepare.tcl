@@ -8,10 +8,12 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the banks a macro tree of their own, clocked far ahead of
 # the registers. Their clock pins leave the clock net here and join the register tree
-# once it is built.
+# once it is built. Partitions stay on the net, since their timing views carry their own
+# tree's insertion delay, which the tree builder balances.
 set bank_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" || ![string match fakeram* [$master getName]]} {
     continue
   }
   set pin [$inst findITerm clk]

@@ -16,9 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # no driving cell in this SDC, or every arc would carry the port's driver
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 set name $::env(LEVEL)
 write_timing_model -library_name ${name}_$::env(CORNER) $::env(VIEWS)/${name}_$::env(CORNER).lib
