@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ref_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released for the whole shift, and test_mode takes them past
+# their synchronizers, so a reset edge timed here would be a path that never toggles.
+set_case_analysis 1 [get_ports {rst_n ref_rst_n}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -22,17 +26,18 @@ set fabric [at_mean_arrival clk]
 set reference [at_mean_arrival ref_clk]
 
 # every port at a fifth of the shift cycle
-# test_mode bypasses both reset synchronizers here, so the tester drives each reset as a plain input of its own domain
-set inputs [get_ports {rst_n scan_in* qm?_enq_valid qm?_enq_cell* qm?_enq_mask* qm?_deq_valid qm?_deq_cell* qm?_deq_mask* qm?_ret_ready qm_route_ready load_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set inputs [get_ports {rst_n scan_in[*] qm?_enq_valid qm?_enq_cell* qm?_enq_mask* qm?_deq_valid qm?_deq_cell* qm?_deq_mask* qm?_ret_ready qm_route_ready load_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_input_delay {*}$fabric -max 2000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 
-set outputs [get_ports {scan_out* qm?_enq_ready qm?_deq_ready qm?_ret_valid qm?_ret_cell* qm?_ret_link* qm?_ret_mask* qm_route_valid qm_route_link* qm_route_mask* ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set outputs [get_ports {scan_out[*] qm?_enq_ready qm?_deq_ready qm?_ret_valid qm?_ret_cell* qm?_ret_link* qm?_ret_mask* qm_route_valid qm_route_link* qm_route_mask* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -max 2000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
-set_input_delay {*}$reference -max 2000 [get_ports {ref_rst_n link_down*}]
-set_input_delay {*}$reference -min 0 [get_ports {ref_rst_n link_down*}]
+set_input_delay {*}$reference -max 2000 [get_ports {ref_rst_n link_down* scan_in[63]}]
+set_input_delay {*}$reference -min 0 [get_ports {ref_rst_n link_down* scan_in[63]}]
+set_output_delay {*}$reference -max 2000 [get_ports scan_out[63]]
+set_output_delay {*}$reference -min 0 [get_ports scan_out[63]]
 
 # ref_clk to clk
 # both clocks shift at the same rate but come from separate tester channels, so the crossings keep the functional mode's bound of one fabric cycle and no hold check

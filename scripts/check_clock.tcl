@@ -21,7 +21,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # Latest arrivals of the rising clock at register clock pins, from each clock's source pin. The
-# banks are clocked early on purpose and clock gates are no sinks, so both are left out.
+# banks are clocked early on purpose and clock gates are no sinks, so both are left out. Macros
+# are found by their LEF class, since the banks' timing views carry no macro flag.
 set partitions {}
 if {[info exists ::env(PARTITIONS)]} {
   set partitions $::env(PARTITIONS)
@@ -34,7 +35,8 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[get_property $cell is_macro] || [string match ICG* $master]} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match ICG* $master]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
