@@ -81,6 +81,23 @@ early-def-lfe_slice: build/flow/lfe_slice/results/asap7/lfe_slice/base/3_3_place
 ci:
 	bash scripts/ci.sh
 
+# Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on
+# each level, partitions first since the top's run reads theirs, then the own checks. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff
+signoff:
+	$(MAKE) route
+	$(MAKE) handoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
+		tail -1 build/signoff_$$level.log | sed "s/^/$$level: /"; \
+	done; \
+	$(MAKE) -k own-checks > build/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	tail -1 build/own_checks.log; \
+	echo "make signoff failed:$${failed:- none}"; test -z "$$failed"
+
 # placement, routing and hand-off
 -include flow/flow.mk
 -include checks.mk

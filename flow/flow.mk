@@ -96,7 +96,7 @@ route-slice route-route-map route-top:
 %/3_3_place_gp.v: %/3_3_place_gp.odb
 	ODB=$< NETLIST=$@ $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_netlist.tcl
 
-# partition views of the routed layout for the top and its sign-off, one corner a session
+# views of each routed level for the level above, its sign-off and the hand-off, one corner a session
 .PHONY: views
 views: $(FLOW_BUILD)/lfe_slice/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef
 
@@ -108,7 +108,21 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/6_final.odb $(call results,$(1
 		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SESSION) $(FLOW_MK_DIR)/scripts/write_views.tcl || exit 1; \
 	done
 endef
-$(foreach level,lfe_slice lfe_route_map,$(eval $(call views_rule,$(level))))
+$(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call views_rule,$(level))))
+
+# hand-off views of every level: layout, abstract, timing views, netlist, extraction, constraints
+HANDOFF = $(PROJECT_DIR)/build/handoff
+.PHONY: handoff
+handoff: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/$(level).lef)
+	for level in lfe_slice lfe_route_map lfe_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+		cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -R $(HANDOFF)
 
 # timing at placement
 .PHONY: place-timing

@@ -7,11 +7,17 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $file
   }
 }
+# banks have one typical view; partitions placed in the top have a view a corner
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match fake* $master] && ![info exists memories($master)]} {
-    set memories($master) 1
+  if {[[$inst getMaster] getType] ne "BLOCK" || [info exists macros($master)]} {
+    continue
+  }
+  set macros($master) 1
+  if {[string match fake* $master]} {
     read_liberty $platform/lib/NLDM/$master.lib
+  } else {
+    read_liberty $::env(FLOW_BUILD)/$master/${master}_$::env(CORNER).lib
   }
 }
 
