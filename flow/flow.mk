@@ -142,7 +142,7 @@ route-timing:
 		echo "$$level: $$(head -4 $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/route_timing.rpt | tr '\n' ' ')"; \
 	done
 
-# pictures of the placed levels, drawn fine enough to show the cells and then scaled down
+# pictures of the placed and routed levels, drawn fine enough to show the cells and then scaled down
 IMAGES = $(PROJECT_DIR)/doc/images
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 PICTURE_LEFS_lfe_slice = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -159,15 +159,19 @@ PICTURE_WIDTH_lfe_top = 900
 picture: $(foreach level,lfe_slice lfe_route_map lfe_top,$(IMAGES)/$(level)_placed.png)
 
 define picture_rule
-$(IMAGES)/$(1)_placed.png: $(call results,$(1))/3_place.def
+$(IMAGES)/$(1)_$(2).png: $(3)
 	mkdir -p $(IMAGES)
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $$< > $(FLOW_BUILD)/$(1)/picture.def
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS_$(1))" DEF=$(FLOW_BUILD)/$(1)/picture.def \
-		PNG=$(FLOW_BUILD)/$(1)/picture.png RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $$< > $(FLOW_BUILD)/$(1)/picture_$(2).def
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS_$(1))" DEF=$(FLOW_BUILD)/$(1)/picture_$(2).def \
+		PNG=$(FLOW_BUILD)/$(1)/picture_$(2).png RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
 		openroad -no_init -exit $(FLOW_MK_DIR)/scripts/picture.tcl
-	convert $(FLOW_BUILD)/$(1)/picture.png -resize $(PICTURE_WIDTH_$(1))x -colors 64 $$@
+	convert $(FLOW_BUILD)/$(1)/picture_$(2).png -resize $(PICTURE_WIDTH_$(1))x -colors 64 $$@
 endef
-$(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call picture_rule,$(level))))
+$(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call picture_rule,$(level),placed,$(call results,$(level))/3_place.def)))
+$(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call picture_rule,$(level),routed,$(FLOW_BUILD)/$(level)/6_final.def)))
+
+.PHONY: picture-routed
+picture-routed: $(foreach level,lfe_slice lfe_route_map lfe_top,$(IMAGES)/$(level)_routed.png)
 
 # floorplan and scan targets on the placed levels
 CHECK_LEFS_lfe_slice = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -12,11 +12,11 @@ if {![file exists $spef]} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# setup at the slow corner, hold at the fast one
+# worst setup and hold over both corners
 set report $::env(REPORTS_DIR)/route_timing.rpt
-report_worst_slack -max -scene slow -digits 1 > $report
+report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
-report_worst_slack -min -scene fast -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
 # register latency and skew at each corner, macros and clock gates left out
@@ -39,6 +39,6 @@ foreach corner {slow fast} {
   set high [tcl::mathfunc::max {*}$latencies]
   puts [format "latency %s %.1f to %.1f ps, skew %.1f" $corner $low $high [expr {$high - $low}]]
 }
-report_checks -scene slow -path_delay max -fields {slew cap fanout} >> $report
-report_checks -scene fast -path_delay min >> $report
+report_checks -path_delay max -fields {slew cap fanout} >> $report
+report_checks -path_delay min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
