@@ -49,10 +49,16 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # scan chain ends
 # scan ports carry data only in shift, so here they keep their checks with a token 10 ps outside
 # and the whole cycle goes to the 500 um from the east edge to a slice
-set_input_delay {*}$fabric -max 10 [get_ports scan_in*]
-set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 10 [get_ports scan_out*]
-set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 0} {$chain < 63} {incr chain} {
+  lappend fabric_scan_in "scan_in\[$chain\]"
+  lappend fabric_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$fabric -max 10 [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric -max 10 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 
 # chain 63 holds the ref_clk domain, so its ends move to that clock
 set_input_delay {*}$reference -max 10 [get_ports {scan_in[63]}]

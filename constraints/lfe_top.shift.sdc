@@ -25,12 +25,20 @@ source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
 set reference [at_mean_arrival ref_clk]
 
-# every port at a fifth of the shift cycle
-set inputs [get_ports {rst_n scan_in[*] qm?_enq_valid qm?_enq_cell* qm?_enq_mask* qm?_deq_valid qm?_deq_cell* qm?_deq_mask* qm?_ret_ready qm_route_ready load_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# every port at a fifth of the shift cycle, chain 63 on ref_clk
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 0} {$chain < 63} {incr chain} {
+  lappend fabric_scan_in "scan_in\[$chain\]"
+  lappend fabric_scan_out "scan_out\[$chain\]"
+}
+set inputs [get_ports {rst_n qm?_enq_valid qm?_enq_cell* qm?_enq_mask* qm?_deq_valid qm?_deq_cell* qm?_deq_mask* qm?_ret_ready qm_route_ready load_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set inputs [concat $inputs [get_ports $fabric_scan_in]]
 set_input_delay {*}$fabric -max 2000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 
-set outputs [get_ports {scan_out[*] qm?_enq_ready qm?_deq_ready qm?_ret_valid qm?_ret_cell* qm?_ret_link* qm?_ret_mask* qm_route_valid qm_route_link* qm_route_mask* ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set outputs [get_ports {qm?_enq_ready qm?_deq_ready qm?_ret_valid qm?_ret_cell* qm?_ret_link* qm?_ret_mask* qm_route_valid qm_route_link* qm_route_mask* ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set outputs [concat $outputs [get_ports $fabric_scan_out]]
 set_output_delay {*}$fabric -max 2000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
