@@ -34,15 +34,16 @@ endef
 FORCE:
 
 # lint
-# the kit's cell models only stand in for the clock gate, so their own warnings are switched off
-ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit's cell models only stand in for the clock gate and the reset bypass, so their own warnings are switched off
+ASAP7_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 .PHONY: lint
 lint:
 	@mkdir -p build/lint
-	printf '`verilator_config\nlint_off -file "$(ASAP7_CELL_MODELS)"\nlint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\n' > build/lint/kit.vlt
+	printf '`verilator_config\n$(foreach file,$(ASAP7_CELL_MODELS),lint_off -file "$(file)"\n)lint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\n' > build/lint/kit.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module lfe_top build/lint/kit.vlt \
-	  $(RTL_ALL) $(RTL_MODELS) -v $(ASAP7_CELL_MODELS)
+	  $(RTL_ALL) $(RTL_MODELS) $(addprefix -v ,$(ASAP7_CELL_MODELS))
 
 # synthesis and equivalence
 include tools/synth.mk

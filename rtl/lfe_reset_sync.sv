@@ -19,6 +19,24 @@ module lfe_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // test bypass
+  // The bypass is built from kept kit cells. Mapped from a plain multiplexer it gained a
+  // consensus term through which the raw reset reached the whole domain.
+  logic functional;
+
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (second),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -73,12 +73,6 @@ from = ["rst_n", "ref_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain it reaches"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ref_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while it shifts"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

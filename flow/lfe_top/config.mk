@@ -16,5 +16,10 @@ export SCAN_CHAINS = clk:56-62 ref_clk:63
 export SCAN_SYNC_FIRST_STAGES = *sync.stage?0?*
 export PLACE_DENSITY = 0.50
 
+# Partition outputs drive the top's wires from the partitions' own port buffers, and the
+# extracted slew of eight such nets came out 1% over the limit at the slow corner, so repair
+# aims 10% under it.
+export SLEW_MARGIN = 10
+
 # routing
 export MAX_ROUTING_LAYER = M7
