@@ -31,7 +31,7 @@ step() {
 }
 
 # function checks of every level, beside the placement of the slice
-function_checks="lock,design,bench,mutants"
+function_checks="lock,design,bench,mutants,coverage"
 declare -A pids
 for level in lfe_top lfe_slice lfe_route_map; do
   signoff run "signoff/$level.toml" -j 3 --only "$function_checks" --out "build/signoff_${level}_ci" \
