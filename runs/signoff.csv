@@ -1,0 +1,37 @@
+name,figure,value
+lfe_route_map,bench_cycles,21911
+lfe_route_map,bench_dense_block_cycles,128
+lfe_route_map,bench_deq_failover_cycles,1375
+lfe_route_map,bench_failover_cycles,1066
+lfe_route_map,bench_power_from_ns,9087
+lfe_route_map,bench_power_to_ns,17168
+lfe_route_map,cell_area_um2,3173.92
+lfe_route_map,core_area_um2,9786.56
+lfe_route_map,die_area_um2,10218.6
+lfe_route_map,excepted_endpoints,0
+lfe_route_map,exceptions,2
+lfe_route_map,hold_slack_ns,0.006219
+lfe_route_map,period_ns,0.94118
+lfe_route_map,power_mw,24.6616
+lfe_route_map,setup_slack_ns,0.027516
+lfe_route_map,synth_cells,17854
+lfe_route_map,timed_endpoints,20350
+lfe_route_map,wire_length_um,151217
+lfe_slice,bench_cycles,21911
+lfe_slice,bench_dense_block_cycles,128
+lfe_slice,bench_deq_failover_cycles,1375
+lfe_slice,bench_failover_cycles,1066
+lfe_slice,bench_power_from_ns,9087
+lfe_slice,bench_power_to_ns,17168
+lfe_slice,cell_area_um2,4322.31
+lfe_slice,core_area_um2,17983.1
+lfe_slice,die_area_um2,18602.7
+lfe_slice,excepted_endpoints,0
+lfe_slice,exceptions,2
+lfe_slice,hold_slack_ns,0.006451
+lfe_slice,period_ns,0.94118
+lfe_slice,power_mw,34.2684
+lfe_slice,setup_slack_ns,0.047863
+lfe_slice,synth_cells,21219
+lfe_slice,timed_endpoints,25486
+lfe_slice,wire_length_um,322650
