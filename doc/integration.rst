@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Roanoke-LFE (``lfe_top``) is delivered as one hard block of 432 x 316 um,
+Roanoke-LFE (``lfe_top``) is delivered as one hard block of 443.23 x 324.00 um,
 routed on M1 to M7, with four slices and the route map unit inside it. It
 runs on the fabric clock and takes the link-down inputs on the SerDes reference
 clock. The ports, registers and transfer rules are given in Interface. Figures
@@ -13,16 +13,20 @@ revision that is handed over.
 Clocks and latencies
 ====================
 
-=================================================  =========  =================
-Figure                                             Limit      Measured
-=================================================  =========  =================
-``clk`` insertion, top clock pin to any flop       595 ps     not yet measured
-``clk`` insertion, top pin to a partition pin      245 ps     not yet measured
-``clk`` insertion, partition pin to any flop       350 ps     not yet measured
-``ref_clk`` insertion, top clock pin to any flop   595 ps     not yet measured
-skew across the hierarchy                          100 ps     not yet measured
-skew inside a partition                            80 ps      not yet measured
-=================================================  =========  =================
+=================================================  =========  ==========================
+Figure                                             Limit      Measured (slow corner)
+=================================================  =========  ==========================
+``clk`` insertion, top clock pin to any flop       595 ps     387.6 to 467.4 ps
+``clk`` insertion, top pin to a partition pin      245 ps     185.1 to 237.5 ps
+``clk`` insertion, partition pin to any flop       350 ps     280.3 ps (slice)
+``ref_clk`` insertion, top clock pin to any flop   595 ps     90.9 to 95.5 ps
+skew across the hierarchy                          100 ps     79.8 ps
+skew inside a partition                            80 ps      39.6 ps (slice)
+=================================================  =========  ==========================
+
+The figures come from ``make check-clock`` on the layouts of run route-02, with each
+level's own extraction. At the fast corner the registers of ``clk`` are clocked 242.4
+to 298.2 ps after the top's pin.
 
 The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
 partition of this block. The port budgets assume that their registers are
@@ -162,20 +166,23 @@ ordering review, so the chip chooses one of the two revisions.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions from a clean checkout and
-writes them to ``build/handoff/base/`` and ``build/handoff/eco/``.
+``make handoff`` writes the views of the base revision to ``build/handoff/base/``,
+from the routed layouts that ``make route`` builds from a clean checkout. The ECO
+revision is not built yet, and its views will go to ``build/handoff/eco/``.
 
-==============================================  ==================================================
-View                                            Content
-==============================================  ==================================================
-``lfe_top.gds``                                 the merged layout, partitions and macros included
-``lfe_top.lef``                                 the block's abstract (outline, pins, obstructions)
-``lfe_top_slow.lib``, ``lfe_top_fast.lib``      timing models at the slow and fast corners
-``lfe_top.v``                                   the routed netlist, partitions included
-``lfe_top.spef``                                the extracted parasitics of the top level
-``lfe_top.sdc``                                 the constraints of functional and shift mode
-==============================================  ==================================================
+=================================================  ==================================================
+View                                               Content
+=================================================  ==================================================
+``LEVEL.gds``                                      the merged layout of each level; ``lfe_top.gds`` holds
+                                                   the partitions and the macros' abstracts
+``LEVEL.lef``                                      the abstract (outline, pins, obstructions)
+``LEVEL_slow.lib``, ``_typical``, ``_fast``        timing models, each written with one corner loaded
+``LEVEL.v``                                        the routed netlist
+``LEVEL.spef``                                     the extracted parasitics of that level alone
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``            the constraints of functional and shift mode
+``clock_arrivals_slow.txt``, ``_fast``             earliest and latest register clock arrival of each
+                                                   level and each partition's clock pin, in ps
+=================================================  ==================================================
 
-The GDS of the base revision is the one in ``build/handoff/base/`` and the
-GDS of the ECO revision the one in ``build/handoff/eco/``. None of these files
+Here LEVEL is ``lfe_top``, ``lfe_slice`` or ``lfe_route_map``. None of these files
 is kept in the repository.

@@ -548,7 +548,10 @@ the partition edge before fanning it out.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz or slower. In ``func``, ``scan_en`` is held at 0 by case
-analysis. ``test_mode`` bypasses the reset synchronizers. Clock gates are
+analysis. ``test_mode`` bypasses the reset synchronizers, and both resets are held
+released by case analysis in ``shift``, because the tester does not toggle them while it
+shifts. The bypass is an ``AO22x1`` and an ``INVx1`` kept through synthesis, so that
+with ``test_mode`` at 0 the raw reset reaches only the synchronizer's two flops. Clock gates are
 ``ICGx1`` cells behind ``lfe_clock_gate`` with their test enable driven by
 ``scan_en``. The R register has its own clock gate.
 

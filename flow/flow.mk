@@ -110,19 +110,24 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/6_final.odb $(call results,$(1
 endef
 $(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call views_rule,$(level))))
 
-# hand-off views of every level: layout, abstract, timing views, netlist, extraction, constraints
-HANDOFF = $(PROJECT_DIR)/build/handoff
+# hand-off views of the base revision: layout, abstract, timing views, netlist, extraction and
+# constraints of every level, and the clock arrivals that the neighbours balance to
+HANDOFF = $(PROJECT_DIR)/build/handoff/base
 .PHONY: handoff
 handoff: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/$(level).lef)
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-clock
+	mkdir -p $(HANDOFF)
 	for level in lfe_slice lfe_route_map lfe_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-		cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+		cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+		cp $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/; \
+		cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
+		cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
+		cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF)/; \
 	done
-	ls -R $(HANDOFF)
+	for corner in slow fast; do \
+		cat $(PROJECT_DIR)/build/checks/clock/*_$$corner.txt > $(HANDOFF)/clock_arrivals_$$corner.txt; \
+	done
+	ls $(HANDOFF)
 
 # timing at placement
 .PHONY: place-timing
