@@ -267,3 +267,39 @@ derate, so every figure that crosses a bank is an estimate.
      - 51.4 / 58
      - 100.66 x 101.52
      - `<route-01.rst>`_
+   * - route-02
+     - slice
+     - 6_final
+     - +47.9
+     - 0
+     - +6.5
+     - 4 edges (1 track each over the reserve)
+     - 0
+     - 29,175
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<route-02.rst>`_, `<signoff-01.rst>`_
+   * - route-02
+     - route map unit
+     - 6_final
+     - +27.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 21,863
+     - 51.4 / 58
+     - 100.66 x 101.52
+     - `<route-02.rst>`_, `<signoff-01.rst>`_
+   * - route-02
+     - top
+     - 6_final
+     - +34.2
+     - 0
+     - +3.4
+     - 5 edges (1 track each over the reserve)
+     - 0
+     - 30,791
+     - n/a / 62
+     - 443.23 x 324.00
+     - `<route-02.rst>`_, `<signoff-01.rst>`_

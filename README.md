@@ -14,64 +14,83 @@ inputs on the 156.25 MHz SerDes reference, sequences the plans and carries a 32-
 AHB-Lite port. The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![placed top](doc/images/lfe_top_placed.png)
+![routed top](doc/images/lfe_top_routed.png)
 
-The placed top (run place-08): four slices on the south edge, the route map unit above
+The routed top (run route-02): four slices on the south edge, the route map unit above
 them, the top's own logic in the bands beside it.
 
 ## Targets and measured results
 
-Figures name their run in [runs/](runs/README.rst) and come from commit 3092a07 or
-earlier; the partitions are routed, the top is placed only.
+Figures come from run route-02 and the recorded sign-off runs signoff-01 (records in
+[runs/](runs/README.rst)), on the layouts built from commit 8446294. The partitions'
+layouts have not changed since commit f157754.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +47.9 ps, route map unit +27.5 ps routed; top +23.1 ps placed | route-01 (sign-off slack check), place-08 |
-| hold at FF | slack >= 0 | slice +6.5 ps, route map unit +6.2 ps routed; top not judged | route-01 |
+| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +47.9 ps, route map unit +27.5 ps, top +34.2 ps; flat across the hierarchy +4.4 ps | signoff-01 (slack check), `make flat-timing` |
+| hold at FF | slack >= 0 | slice +6.5 ps, route map unit +6.2 ps, top +3.4 ps; flat +1.4 ps | signoff-01, `make flat-timing` |
 | failover, one link, 1,024 cells, one alternate | at most 1,300 cycles | 1,066 cycles | bench `+test=workload` |
-| insertion inside a partition | at most 350 ps | slice 245 to 288 ps, route map unit 188 to 222 ps | route-01 |
-| skew inside a partition | at most 80 ps | slice 42.5 ps, route map unit 34.6 ps | route-01 |
-| insertion and skew across the hierarchy | 595 ps, 100 ps | not measured (top not routed) | |
-| SLVT share | at most 28% of cells | 0.5% of the whole design | `make check-vt` |
-| starting utilization | slice 50%, route map unit 52% | 49.4%, 51.4% | place-08 |
-| top channels | at most 12 um | 12.00, 12.00, 12.00, 11.85 um | place-08 |
-| DRC after detailed routing | no violation | 0 in both partitions (router); decks not run | route-01 |
-| static IR drop | 3% per rail (2% + 1%) | not run | |
-| cells at synthesis (estimate) | slice 24,000, route map unit 19,000, top 10,000 | 21,223, 17,858, 6,984 | synthesis at 41b60f8 |
+| insertion inside a partition | at most 350 ps | slice 240.7 to 280.3 ps, route map unit 177.8 to 211.8 ps | `make check-clock`, route-02 |
+| insertion from the top's pin | at most 595 ps | 387.6 to 467.4 ps (`clk`), 90.9 to 95.5 ps (`ref_clk`) | `make check-clock`, route-02 |
+| skew inside a partition, across the hierarchy | 80 ps, 100 ps | 39.6 and 34.0 ps, 79.8 ps | `make check-clock`, route-02 |
+| SLVT share | at most 28% of cells | 0.6% of the slice, 0.0% elsewhere | `make check-vt`, route-02 |
+| starting utilization | slice 50%, route map unit 52% | 49.4%, 51.4% | `make check-floorplan` |
+| top channels | at most 12 um | 12.00, 12.00, 12.00, 11.85 um | `make check-floorplan` |
+| static IR drop | 3% per rail, 2% in a partition | slice 0.52%, route map unit 0.37%, top 0.92% (1% share) | signoff-01 |
+| DRC and LVS | no class of error beyond a stock block's | pass at every level | signoff-01 |
+| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | signoff-01 |
+| mutants caught | at least 85% | slice 28 of 30, route map unit 28 of 30, top 29 of 30 | signoff-01 |
+| cells at synthesis (estimate) | slice 24,000, route map unit 19,000, top 10,000 | 21,219, 17,854, 6,979 | signoff-01 |
 
+Sign-off verdicts (signoff-01): `lfe_slice` SIGNOFF PASS, `lfe_route_map` SIGNOFF PASS,
+`lfe_top` SIGNOFF FAIL on two misses, both listed in [signoff/pending](signoff/pending) (so a
+run now ends OPEN). The top's run gave 27 checks passed, DRC, LVS, crossings, gate-level
+simulation and the levels check among them.
 
 ## Status
 
-Closed: the specification, interface, design review and model checking (two Murphi
-models, `make model`), the full RTL of every level with `INFLIGHT_DEPTH` at 20, the
-testbench with its twelve runs and reference model, constraints by mode, synthesis of every
-level, the placed design of every level within the period at the slow corner, and the
-slice and route map unit routed to GDS with clean router DRC. Own checks (scan shift
-through every chain, four-state reset check, SLVT share, clock insertion and skew, flat
-timing, floorplan) are in `make own-checks`.
+RTL freeze is declared at commit 8446294. From there an RTL change needs a reason from
+a report, a review or a failing test. The last change before it, to the reset
+synchronizer's test bypass, came from the crossing check of the top's first sign-off
+run.
 
-Open, each listed in [signoff/pending](signoff/pending) or below:
+Closed: the specification, interface, design review and model checking (`make model`),
+the RTL of every level, the testbench with its twelve runs and reference model, the
+constraints by mode, and every level routed to GDS with no DRC violation. The slice
+and the route map unit give SIGNOFF PASS. The own checks of `make own-checks` (scan
+shift through all 64 chains, the four-state reset run, flat timing in both modes at both
+corners, SLVT share, clock insertion and skew across the hierarchy, floorplan) pass on
+the routed layouts. Coverage runs in CI on every level.
 
-* Mutants: the top and the route map unit pass both draws, the slice catches 23 of the 30
-  mutants drawn over its modules against 26 needed (pending row, survivors in
-  [runs/mutants.rst](runs/mutants.rst)).
-* The top is placed but not yet taken through the clock tree and routing, so the
-  hierarchy's insertion, skew, flat timing and IR drop are not measured.
-* The whole sign-off command has not been run on any level, and the ECO revision is not
-  built. The design is not signed off.
-* The slice synthesizes to 21,223 cells against the 24,000 planned. The plan's figure
-  counts repair, scan and the bank-pin hold buffers, and the routed slice holds 29,175
-  cells with fill left out. No logic was added to reach the estimate.
+Open:
 
+* Top, electrical: eight pins over the 0.32 ns slew limit at the slow corner (worst
+  0.3235 ns), the QM outputs `ret_cell[6]` of slices 1 to 3 and `ret_link[2]` of slice 0.
+  The slice's output buffers sit 120 um of wire from their pins. A trial that moves them
+  beside their pins cleared these pins but left 33 scan-enable pins of the top over, so
+  it is not in the flow yet.
+* Top, clock port skew: 47 of 289 port registers are more than 47.1 ps from the mean
+  clock arrival, worst `u_ahb.phase_addr[9]` (52.2 ps early).
+* The ECO revision is not built, so the design is not signed off.
+* `make signoff` from a clean checkout (commit 6c758f6) rebuilt all three layouts
+  byte for byte equal to those above, and its sign-off runs of the slice and the route
+  map unit passed. Its top run had not ended when this was written.
+* The SRAM views are typical only, so every figure that crosses a bank is an estimate.
+* Weak spots of the testbench: the slice's control draw of mutants is caught at exactly
+  its 70% bar (six survivors in [runs/mutants.rst](runs/mutants.rst)), and three of the
+  new directed cases rest on exact cycle offsets in the slice's pipeline.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): lint, the function checks of every level, the slice through global placement with its floorplan and equivalence checks, early constraint checks of every level |
+| `make ci` | the landing checks (the test command): lint, the function checks of every level with mutants and coverage, the slice through global placement with its floorplan and equivalence checks, early constraint checks of every level |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth` | synthesis of every level into `build/synth/` |
-| `make place` | every level through placement into `build/flow/` |
+| `make place`, `make route` | every level through placement, or to GDS, into `build/flow/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock arrivals of every level into `build/handoff/base/` |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks |
+| `make own-checks` | scan shift, four-state reset run, flat timing, SLVT share, clock tree and floorplan checks on the latest layouts |
 | `make model` | the Murphi models of the protocols (outside CI, needs `rumur`) |
 | `make bench` | the testbench of every level through the sign-off command |
 | `make early` | the sign-off command's early constraint checks |
