@@ -40,7 +40,7 @@ layouts have not changed since commit f157754.
 | DRC and LVS | no class of error beyond a stock block's | pass at every level | signoff-01 |
 | coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | signoff-01 |
 | mutants caught | at least 85% | slice 28 of 30, route map unit 28 of 30, top 29 of 30 | signoff-01 |
-| cells at synthesis (estimate) | slice 24,000, route map unit 19,000, top 10,000 | 21,219, 17,854, 6,979 | signoff-01 |
+| cells at synthesis (estimate) | slice 24,000, route map unit 19,000, top 10,000 | 21,219, 17,854, 6,935 | signoff-01 |
 
 Sign-off verdicts (signoff-01): `lfe_slice` SIGNOFF PASS, `lfe_route_map` SIGNOFF PASS,
 `lfe_top` SIGNOFF FAIL on two misses, both listed in [signoff/pending](signoff/pending) (so a
@@ -74,7 +74,7 @@ Open:
 * The ECO revision is not built, so the design is not signed off.
 * `make signoff` from a clean checkout (commit 6c758f6) rebuilt all three layouts
   byte for byte equal to those above, and its sign-off runs of the slice and the route
-  map unit passed. Its top run had not ended when this was written.
+  map unit gave SIGNOFF PASS, the record check included. Its top run had not ended when this was written.
 * The SRAM views are typical only, so every figure that crosses a bank is an estimate.
 * Weak spots of the testbench: the slice's control draw of mutants is caught at exactly
   its 70% bar (six survivors in [runs/mutants.rst](runs/mutants.rst)), and three of the
