@@ -102,3 +102,7 @@ signoff:
 # placement, routing and hand-off
 -include flow/flow.mk
 -include checks.mk
+
+# the ECO revision: its patched sources, and its layout from the routed base
+-include eco/eco.mk
+-include flow/eco.mk
