@@ -1,0 +1,497 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design base.odb base.sdc
+set ::clock_tree_built 1
+source $::env(LFE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc is_fill {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
+}
+
+proc is_state {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]}]
+}
+
+# one extraction, read for each corner, since a single read leaves the fast corner unannotated
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc report_slack {stage} {
+  puts "eco: $stage setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+    setup tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+}
+
+# timing of the base on its own extraction
+define_process_corner -ext_model_index 0 X
+extract
+report_slack before
+
+global_route -start_incremental
+
+# the edits
+set added {}
+set flops {}
+set touched {}
+set freed {}
+set handle [open $::env(ECO_EDITS)]
+foreach line [split [read $handle] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [lrange $line 1 end]
+  switch [lindex $line 0] {
+    flop {
+      lassign $fields name master gate
+      set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
+      lappend added $inst
+      lappend flops [list $inst $gate]
+    }
+    cell {
+      lassign $fields name master
+      lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
+    }
+    net {
+      odb::dbNet_create $block [lindex $fields 0]
+    }
+    pin {
+      lassign $fields name pin net
+      set net [find_net $net]
+      [[find_inst $name] findITerm $pin] connect $net
+      lappend touched $net
+    }
+    rewire {
+      lassign $fields name pin net
+      set iterm [[find_inst $name] findITerm $pin]
+      set old [$iterm getNet]
+      $iterm disconnect
+      set net [find_net $net]
+      $iterm connect $net
+      lappend freed $old
+      lappend touched $old $net
+    }
+    substitute {
+      lassign $fields old net
+      set old [find_net $old]
+      set net [find_net $net]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      lappend freed $old
+      lappend touched $old $net
+    }
+    port {
+      lassign $fields port net
+      set bterm [$block findBTerm $port]
+      set old [$bterm getNet]
+      $bterm disconnect
+      set net [find_net $net]
+      $bterm connect $net
+      lappend freed $old
+      lappend touched $old $net
+    }
+    default {
+      error "eco: unknown edit $line"
+    }
+  }
+}
+close $handle
+
+# dead logic behind the rewired pins
+proc is_read {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+while {[llength $freed] > 0} {
+  set freed [lassign $freed net]
+  if {[catch {$net getName}] || [is_read $net]} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || [is_state $driver]} {
+    continue
+  }
+  set outputs {}
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {[llength [lmap output $outputs {expr {[is_read $output] ? 1 : [continue]}}]] > 0} {
+    continue
+  }
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+  lappend freed {*}$inputs
+  incr removed
+}
+puts "eco: [llength $added] cells added by the patch, $removed cells swept"
+
+# first places: the middle of the placed cells each new cell connects to
+proc pin_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    # a wide net counts by its driver alone
+    set others [$net getITerms]
+    if {[llength $others] > 40} {
+      set others [lmap other $others {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    }
+    foreach other $others {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $added {
+    set centre [pin_centre $inst]
+    if {$centre ne {}} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "eco: [$inst getName] connects to no placed cell"
+  }
+}
+
+# new flops on the nearest leaf of their clock gate
+proc is_added {inst} {
+  return [dict exists $::new $inst]
+}
+
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [string map {\\ {}} [$inst getName]]
+      }
+      set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+      if {[llength $inputs] == 1} {
+        set next [[lindex $inputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set new [dict create]
+foreach inst $added {
+  dict set new $inst 1
+}
+set sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![is_added $inst] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    dict lappend sinks [clock_gate_of $clock] [list [$clock getNet] {*}[$inst getLocation]]
+  }
+}
+foreach entry $flops {
+  lassign $entry inst gate
+  if {![dict exists $sinks $gate]} {
+    error "eco: no register on clock gate $gate"
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach sink [dict get $sinks $gate] {
+    lassign $sink net sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  [$inst findITerm CLK] connect [lindex $best 0]
+  lappend touched [lindex $best 0]
+  puts "eco: [$inst getName] on [[lindex $best 0] getName]"
+}
+
+# New flops go into the chain after the nearest scan flop, one after the other. SDFH has only
+# QN, so an odd count would turn the chain's polarity, and an inverter follows them then.
+proc scan_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer* [[$iterm getInst] getName]]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+if {[llength $flops] > 0} {
+  set xs {}
+  set ys {}
+  foreach entry $flops {
+    lassign [[lindex $entry 0] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[is_added $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {($best eq {} || $distance < [lindex $best 1]) && [scan_successor $inst] ne {}} {
+      set best [list $inst $distance]
+    }
+  }
+  set previous [lindex $best 0]
+  set successor [scan_successor $previous]
+  set scan_enable [[$previous findITerm SE] getNet]
+  set net [[$previous findITerm QN] getNet]
+  $successor disconnect
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $scan_enable
+    lappend touched $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] % 2 == 1} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_scan_inverter]
+    $inverter setLocation {*}[[lindex $flops end 0] getLocation]
+    $inverter setPlacementStatus PLACED
+    lappend added $inverter
+    dict set new $inverter 1
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block eco_scan_inverted]
+    [$inverter findITerm Y] connect $net
+  }
+  $successor connect $net
+  lappend touched $net $scan_enable
+  puts "eco: [llength $flops] flops stitched after [$previous getName]"
+}
+
+# room for the new cells: fill taken out around each of them, every other cell held in place
+set site [[lindex [$block getRows] 0] getSite]
+set half_width [expr {int(3.0 * $dbu)}]
+set half_height [expr {2 * [$site getHeight]}]
+set width [expr {2 * $half_width}]
+set height [expr {2 * $half_height}]
+set near [dict create]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      dict lappend near [list [expr {$x / $width + $i}] [expr {$y / $height + $j}]] [list $x $y]
+    }
+  }
+}
+set fill_removed 0
+foreach fill [$block getInsts] {
+  if {![is_fill $fill]} {
+    continue
+  }
+  lassign [$fill getLocation] fill_x fill_y
+  set key [list [expr {$fill_x / $width}] [expr {$fill_y / $height}]]
+  if {![dict exists $near $key]} {
+    continue
+  }
+  foreach place [dict get $near $key] {
+    lassign $place x y
+    if {abs($fill_x - $x) <= $half_width && abs($fill_y - $y) <= $half_height} {
+      odb::dbInst_destroy $fill
+      incr fill_removed
+      break
+    }
+  }
+}
+puts "eco: $fill_removed fill cells taken out"
+
+proc place_new {} {
+  set new [dict create]
+  foreach inst $::added {
+    dict set new $inst 1
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new
+
+# routes of the nets whose pins changed
+proc reroute {} {
+  foreach net [lsort -unique $::touched] {
+    if {[catch {$net getName}]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  extract
+}
+reroute
+report_slack routed
+
+# Timing is repaired on the new cells alone: every other cell and net is held, and stays put.
+set held {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[is_added $inst]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set open_nets [dict create]
+foreach net $touched {
+  if {![catch {$net getName}]} {
+    dict set open_nets $net 1
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set open_nets [$iterm getNet] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets $net] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+set present [dict create]
+foreach inst [$block getInsts] {
+  dict set present $inst 1
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# cells that repair added join the new ones, and their nets the rerouted ones
+foreach inst [$block getInsts] {
+  if {![dict exists $present $inst]} {
+    lappend added $inst
+    dict set new $inst 1
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+place_new
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+reroute
+report_slack repaired
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+puts "eco: [llength $added] cells added in all"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
