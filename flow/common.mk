@@ -49,6 +49,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export LFE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 6
+export PORT_SKEW_TARGET = 25
+export PORT_BALANCE_EXCLUDE = scan_en test_mode
 export SKIP_LAST_GASP = 1
 
 # routing

@@ -15,11 +15,19 @@ export PDN_TCL = $(FLOW_DIR)/lfe_top/pdn.tcl
 export SCAN_CHAINS = clk:56-62 ref_clk:63
 export SCAN_SYNC_FIRST_STAGES = *sync.stage?0?*
 export PLACE_DENSITY = 0.50
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/enable_tree.tcl
+export ENABLE_TREE_PORTS = scan_en test_mode
+export ENABLE_TREE_FANOUT = 24
 
-# Partition outputs drive the top's wires from the partitions' own port buffers, and the
-# extracted slew of eight such nets came out 1% over the limit at the slow corner, so repair
-# aims 10% under it.
-export SLEW_MARGIN = 10
+# clock tree
+# The placement estimate reads the AHB leaves at the west edge about 30 ps later, against
+# the mean, than extraction does after routing, so their port registers are balanced to
+# within 10 ps of the estimated mean.
+export PORT_SKEW_TARGET = 10
+
+# Sign-off read the scan paths between the sequencer's gated branches 6 ps worse in hold
+# than the flow did, and flat timing reads hold inside the partitions a few ps worse again.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MAX_ROUTING_LAYER = M7

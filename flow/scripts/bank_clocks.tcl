@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# registers of the fabric clock only, since the reference clock's land about 100 ps after its pin
 proc register_latencies {} {
   set latencies {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
     if {[$master getType] ne "BLOCK" && $arrival < 1e6 && $arrival > -1e6} {

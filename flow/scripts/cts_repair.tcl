@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/scripts/bank_clocks.tcl
 set ::clock_tree_built 1
 source $::env(LFE_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/port_balance.tcl
 repair_timing_helper
 
 source $::env(FLOW_DIR)/scripts/eco_room.tcl

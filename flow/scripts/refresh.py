@@ -49,12 +49,16 @@ STEP_VARIABLES = {
     "SCAN_CHAINS": "3_3_place_gp",
     "SCAN_SYNC_FIRST_STAGES": "3_3_place_gp",
     "ECO_ROOM_CELLS": "3_5_place_dp",
+    "ADDITIONAL_GDS": "6_1_fill",
+    "ADDITIONAL_GDSOAS": "6_1_fill",
+    "GDSOAS_FILES": "6_1_fill",
 }
 
 # variables that name no input of a step
 IGNORED_PREFIXES = ("RESULTS_",)
 IGNORED = {"NUM_CORES", "FLOW_VARIABLES", "RESULTS_ODB", "MAKECMDGOALS", "COMMAND_LINE_ARGS", "SUB_MAKE",
-           "UNSET_AND_MAKE", "UNSET_VARIABLES_NAMES", "ISSUE_VARIABLES_NAMES", "UNSET_VARS", "get_variables", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR"}
+           "UNSET_AND_MAKE", "UNSET_VARIABLES_NAMES", "ISSUE_VARIABLES_NAMES", "UNSET_VARS", "get_variables", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR",
+           "GDS_FINAL_FILE", "GDS_MERGED_FILE"}
 
 
 def read_vars(path):
