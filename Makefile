@@ -83,18 +83,25 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on
-# each level, partitions first since the top's run reads theirs, then the own checks. Every step
-# runs, and the target fails if any of them failed.
+# each level, the partitions side by side and then the top, since the top's run reads theirs, and
+# then the own checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, so the second partition
+# starts later and the two never write it at once.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_STAGGER ?= 600
+SIGNOFF_FLAGS ?=
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1
 .PHONY: signoff
 signoff:
 	$(MAKE) route
 	$(MAKE) handoff
 	@failed=""; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
-		tail -1 build/signoff_$$level.log | sed "s/^/$$level: /"; \
-	done; \
+	$(call signoff_level,lfe_slice) & slice=$$!; \
+	( sleep $(SIGNOFF_STAGGER); $(call signoff_level,lfe_route_map) ) & route_map=$$!; \
+	wait $$slice || failed="$$failed lfe_slice"; \
+	wait $$route_map || failed="$$failed lfe_route_map"; \
+	$(call signoff_level,lfe_top) || failed="$$failed lfe_top"; \
+	for level in $(LEVELS); do tail -1 build/signoff_$$level.log | sed "s/^/$$level: /"; done; \
 	$(MAKE) -k own-checks > build/own_checks.log 2>&1 || failed="$$failed own-checks"; \
 	tail -1 build/own_checks.log; \
 	echo "make signoff failed:$${failed:- none}"; test -z "$$failed"

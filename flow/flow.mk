@@ -129,6 +129,16 @@ handoff: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/
 	done
 	ls $(HANDOFF)
 
+# buffers of each routed level by the step that placed them and the source that they serve
+.PHONY: repair-buffers
+repair-buffers:
+	mkdir -p $(PROJECT_DIR)/build/checks
+	for level in lfe_slice lfe_route_map lfe_top; do \
+		ODB=$(call results,$$level)/6_final.odb OUTPUT=$(PROJECT_DIR)/build/checks/repair_buffers_$$level.txt \
+		$(PNR_SESSION) $(PROJECT_DIR)/scripts/repair_buffers.tcl > /dev/null || exit 1; \
+		cat $(PROJECT_DIR)/build/checks/repair_buffers_$$level.txt | sed "s/^/$$level: /" | head -12; \
+	done
+
 # timing at placement
 .PHONY: place-timing
 place-timing:
