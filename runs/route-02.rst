@@ -13,9 +13,13 @@ Top clock tree
 
 The partitions stay on the clock net at the top. Their views carry the insertion delay of
 their own trees (``max_clock_tree_path``, 242 to 274 ps for the slice at the slow
-corner), which the tree builder balances. The top's registers land 102 to 480 ps after
-the clock pin, and the tree clocks the slices' pins at about 186 ps and the route map
-unit's at 238 ps, so the partitions' registers land with them.
+corner), which the tree builder balances. The tree clocks the slices' pins at about
+186 ps and the route map unit's at 238 ps, so the partitions' registers land with the
+top's. An earlier version of this record gave the top's registers as landing 102 to 480 ps
+after the clock pin. That range came from the tree step's log, which counted the reference
+clock's registers with the fabric clock's, and the 102 ps were the reset synchronizers of
+``ref_clk`` (105 ps from ``ref_clk``). The extracted figures below, by clock, are the right
+ones, and the log line counts the fabric clock alone since route-03.
 
 .. list-table::
    :header-rows: 1
