@@ -109,12 +109,16 @@ clock_parasitics = $(if $(filter 6_final,$(call clock_stage,$(1))),$(call result
 VIEWS_slow = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_slow.lib)
 VIEWS_fast = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_fast.lib)
 
+# the QM port registers, whose latency the queue manager balances to
+PORT_GROUPS_lfe_slice = qm=enq_*,deq_*,ret_*
+
 define clock_rule
 $(CHECKS)/clock/$(1)_$(2).txt: FORCE
 	@mkdir -p $$(@D)
 	@test -n "$$(call clock_stage,$(1))" || { echo "clock tree: $(1) has none yet, its latest stage is $$(call check_stage,$(1))"; exit 1; }
 	ODB=$$(call results,$(1))/$$(call clock_stage,$(1)).odb SDC=constraints/$(1).func.sdc \
 		SPEF=$$(call clock_parasitics,$(1)) LIBS="$$(LIBS_$(2)) $(if $(filter lfe_top,$(1)),$$(VIEWS_$(2)))" PARTITIONS="$(PARTITION_LEVELS)" \
+		PORT_GROUPS="$(PORT_GROUPS_$(1))" \
 		PLATFORM_DIR=$$(PLATFORM_DIR) OUTPUT=$$@ $$(CHECK_SESSION) scripts/check_clock.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 endef
 $(foreach level,$(CHECK_LEVELS),$(foreach corner,slow fast,$(eval $(call clock_rule,$(level),$(corner)))))
@@ -124,7 +128,8 @@ check-clock: check-clock-slow check-clock-fast
 
 check-clock-slow check-clock-fast: check-clock-%: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/clock/$(level)_%.txt)
 	python3 scripts/check_clock.py --corner $* --top $(CHECKS)/clock/lfe_top_$*.txt \
-		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CHECKS)/clock/$(level)_$*.txt)
+		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CHECKS)/clock/$(level)_$*.txt) \
+		--latencies $(CHECKS)/clock/latencies_$*.txt
 
 CLOCK_BAD = tests/cases/clock_bad
 check-clock-bad:

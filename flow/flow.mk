@@ -125,7 +125,7 @@ handoff: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/
 		cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF)/; \
 	done
 	for corner in slow fast; do \
-		cat $(PROJECT_DIR)/build/checks/clock/*_$$corner.txt > $(HANDOFF)/clock_arrivals_$$corner.txt; \
+		cp $(PROJECT_DIR)/build/checks/clock/latencies_$$corner.txt $(HANDOFF)/clock_latencies_$$corner.txt; \
 	done
 	ls $(HANDOFF)
 

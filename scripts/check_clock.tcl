@@ -52,6 +52,52 @@ foreach clock [all_clocks] {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# registers on paths from and to each group of ports in PORT_GROUPS, given as name=pattern,pattern
+if {[info exists ::env(PORT_GROUPS)]} {
+  foreach group $::env(PORT_GROUPS) {
+    lassign [split $group =] group_name patterns
+    set inputs {}
+    set outputs {}
+    foreach pattern [split $patterns ,] {
+      foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] eq "input"} {
+          lappend inputs $port
+        } else {
+          lappend outputs $port
+        }
+      }
+    }
+    if {[llength $inputs] + [llength $outputs] == 0} {
+      puts "clock tree: no port matches the group $group"
+      exit 1
+    }
+    set cells {}
+    if {[llength $inputs] > 0} {
+      lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells]
+    }
+    if {[llength $outputs] > 0} {
+      lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells]
+    }
+    set arrivals {}
+    foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+      set pin [get_pins -quiet $cell/CLK]
+      if {$pin eq "" || [string match ICG* [get_property [get_cells $cell] ref_name]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts "clock tree: no register on the paths of the port group $group_name"
+      exit 1
+    }
+    puts $output [format "ports %s %d %.1f %.1f" $group_name [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
 # clock pins of the partitions placed in this level
 foreach instance [get_cells -quiet *] {
   if {[get_property $instance ref_name] ni $partitions} {
