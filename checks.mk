@@ -1,4 +1,16 @@
+# REVISION=eco reads the ECO revision, whose slice is the ECO's layout and whose other levels are the base's
+REVISION ?= base
+ifeq ($(REVISION),eco)
+CHECKS := build/checks/eco
+check_results = $(if $(filter lfe_slice,$(1)),$(FLOW_BUILD)/lfe_slice_eco/results/asap7/lfe_slice/eco,$(call results,$(1)))
+check_views = $(if $(filter lfe_slice,$(1)),$(FLOW_BUILD)/lfe_slice_eco,$(FLOW_BUILD)/$(1))
+check_rtl = $(ECO_RTL_ALL) $(ECO_RTL_MODELS)
+else
 CHECKS := build/checks
+check_results = $(call results,$(1))
+check_views = $(FLOW_BUILD)/$(1)
+check_rtl = $(RTL_ALL) $(RTL_MODELS)
+endif
 CHECK_SESSION = $(OPENROAD_EXE) -exit -no_init -threads 3
 CHECK_LEVELS := lfe_slice lfe_route_map lfe_top
 PARTITION_LEVELS := lfe_slice lfe_route_map
@@ -8,17 +20,17 @@ include tools/xcheck.mk
 
 # latest stage of a level, or the one named by CHECK_STAGE
 STAGES := 3_place 4_cts 5_route 6_final
-latest_stage = $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(call results,$(1))/$(stage).odb),$(stage))))
+latest_stage = $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(call check_results,$(1))/$(stage).odb),$(stage))))
 check_stage = $(or $(CHECK_STAGE),$(call latest_stage,$(1)))
 check_netlist = $(CHECKS)/netlists/$(1)_$(call check_stage,$(1)).v
 
 define netlist_rule
-$(CHECKS)/netlists/$(1)_%.v: $(call results,$(1))/%.odb
+$(CHECKS)/netlists/$(1)_%.v: $(call check_results,$(1))/%.odb
 	@mkdir -p $$(@D)
 	ODB=$$< NETLIST=$$@ $$(CHECK_SESSION) flow/scripts/write_netlist.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 
 $(CHECKS)/netlists/$(1)_.v:
-	@echo "$(1): no placed database in $(call results,$(1))"; exit 1
+	@echo "$(1): no placed database in $(call check_results,$(1))"; exit 1
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_rule,$(level))))
 
@@ -58,7 +70,8 @@ scan-sim-bad: $(CELL_MODELS)
 # no control output unknown after reset, on the RTL
 .PHONY: xcheck xcheck-bad
 xcheck:
-	$(call xcheck_simulation,$(CHECKS)/xcheck/rtl,$(RTL_ALL) $(RTL_MODELS))
+	$(if $(filter eco,$(REVISION)),$(MAKE) --no-print-directory eco-rtl)
+	$(call xcheck_simulation,$(CHECKS)/xcheck/rtl,$(check_rtl))
 
 xcheck-bad:
 	! ( $(call xcheck_simulation,$(CHECKS)/xcheck/bad,rtl/lfe_pkg.sv tests/cases/xcheck_bad/lfe_top.sv) )
@@ -69,9 +82,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_128x64.lib
 LIBS_slow = $(call corner_libs,SS)
 LIBS_fast = $(call corner_libs,FF)
-ROUTED = $(foreach level,$(CHECK_LEVELS),$(call results,$(level))/6_final.v $(call results,$(level))/6_final.spef)
-FLAT_PARASITICS = $(foreach instance,0 1 2 3,u_slice$(instance) $(call results,lfe_slice)/6_final.spef) \
-	u_route_map $(call results,lfe_route_map)/6_final.spef . $(call results,lfe_top)/6_final.spef
+ROUTED = $(foreach level,$(CHECK_LEVELS),$(call check_results,$(level))/6_final.v $(call check_results,$(level))/6_final.spef)
+FLAT_PARASITICS = $(foreach instance,0 1 2 3,u_slice$(instance) $(call check_results,lfe_slice)/6_final.spef) \
+	u_route_map $(call check_results,lfe_route_map)/6_final.spef . $(call check_results,lfe_top)/6_final.spef
 
 flat_timing = MODE=$(1) CORNER=$(2) LIBS="$(LIBS_$(2))" NETLISTS="$(3)" TOP=lfe_top PARASITICS="$(4)" SDC=$(5) \
 	$(CHECK_SESSION) scripts/flat_timing.tcl > $(CHECKS)/flat/$(6)_$(1)_$(2).log 2>&1; status=$$?; \
@@ -105,9 +118,9 @@ check-vt-bad:
 
 # clock insertion and skew, each partition from its own database and the top through its partitions' pins
 clock_stage = $(filter-out 3_place,$(call check_stage,$(1)))
-clock_parasitics = $(if $(filter 6_final,$(call clock_stage,$(1))),$(call results,$(1))/6_final.spef)
-VIEWS_slow = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_slow.lib)
-VIEWS_fast = $(foreach level,$(PARTITION_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_fast.lib)
+clock_parasitics = $(if $(filter 6_final,$(call clock_stage,$(1))),$(call check_results,$(1))/6_final.spef)
+VIEWS_slow = $(foreach level,$(PARTITION_LEVELS),$(call check_views,$(level))/$(level)_slow.lib)
+VIEWS_fast = $(foreach level,$(PARTITION_LEVELS),$(call check_views,$(level))/$(level)_fast.lib)
 
 # the QM port registers, whose latency the queue manager balances to
 PORT_GROUPS_lfe_slice = qm=enq_*,deq_*,ret_*
@@ -116,7 +129,7 @@ define clock_rule
 $(CHECKS)/clock/$(1)_$(2).txt: FORCE
 	@mkdir -p $$(@D)
 	@test -n "$$(call clock_stage,$(1))" || { echo "clock tree: $(1) has none yet, its latest stage is $$(call check_stage,$(1))"; exit 1; }
-	ODB=$$(call results,$(1))/$$(call clock_stage,$(1)).odb SDC=constraints/$(1).func.sdc \
+	ODB=$$(call check_results,$(1))/$$(call clock_stage,$(1)).odb SDC=constraints/$(1).func.sdc \
 		SPEF=$$(call clock_parasitics,$(1)) LIBS="$$(LIBS_$(2)) $(if $(filter lfe_top,$(1)),$$(VIEWS_$(2)))" PARTITIONS="$(PARTITION_LEVELS)" \
 		PORT_GROUPS="$(PORT_GROUPS_$(1))" \
 		PLATFORM_DIR=$$(PLATFORM_DIR) OUTPUT=$$@ $$(CHECK_SESSION) scripts/check_clock.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }

@@ -110,24 +110,36 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(call results,$(1))/6_final.odb $(call results,$(1
 endef
 $(foreach level,lfe_slice lfe_route_map lfe_top,$(eval $(call views_rule,$(level))))
 
-# hand-off views of the base revision: layout, abstract, timing views, netlist, extraction and
-# constraints of every level, and the clock arrivals that the neighbours balance to
-HANDOFF = $(PROJECT_DIR)/build/handoff/base
-.PHONY: handoff
-handoff: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/$(level).lef)
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-clock
-	mkdir -p $(HANDOFF)
-	for level in lfe_slice lfe_route_map lfe_top; do \
-		cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
-		cp $(FLOW_BUILD)/$$level/$$level.lef $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/; \
-		cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
-		cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
-		cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF)/; \
-	done
+# hand-off views of each revision: layout, abstract, timing views, netlist, extraction and
+# constraints of every level, and the clock latencies that the neighbours balance to. The ECO
+# revision takes the ECO's slice and the base's route map unit, and its top is the base top's
+# layout with the ECO slices' GDS.
+HANDOFF = $(PROJECT_DIR)/build/handoff
+handoff_dir = $(FLOW_BUILD)/$(if $(and $(filter eco,$(1)),$(filter-out lfe_route_map,$(2))),$(2)_eco,$(2))
+handoff_results = $(if $(and $(filter eco,$(1)),$(filter-out lfe_route_map,$(2))),$(FLOW_BUILD)/$(2)_eco/results/asap7/$(2)/eco,$(call results,$(2)))
+define handoff_revision
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-clock REVISION=$(1)
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	$(foreach level,lfe_slice lfe_route_map lfe_top,\
+		cp $(call handoff_dir,$(1),$(level))/6_final.gds $(HANDOFF)/$(1)/$(level).gds && \
+		cp $(FLOW_BUILD)/$(if $(and $(filter eco,$(1)),$(filter lfe_slice,$(level))),lfe_slice_eco,$(level))/$(level).lef \
+		   $(FLOW_BUILD)/$(if $(and $(filter eco,$(1)),$(filter lfe_slice,$(level))),lfe_slice_eco,$(level))/$(level)_*.lib $(HANDOFF)/$(1)/ && \
+		cp $(call handoff_results,$(1),$(level))/6_final.v $(HANDOFF)/$(1)/$(level).v && \
+		cp $(call handoff_results,$(1),$(level))/6_final.spef $(HANDOFF)/$(1)/$(level).spef && \
+		cp $(PROJECT_DIR)/constraints/$(level).func.sdc $(PROJECT_DIR)/constraints/$(level).shift.sdc $(HANDOFF)/$(1)/ && ) true
 	for corner in slow fast; do \
-		cp $(PROJECT_DIR)/build/checks/clock/latencies_$$corner.txt $(HANDOFF)/clock_latencies_$$corner.txt; \
+		cp $(PROJECT_DIR)/build/checks/$(if $(filter eco,$(1)),eco/)clock/latencies_$$corner.txt $(HANDOFF)/$(1)/clock_latencies_$$corner.txt; \
 	done
-	ls $(HANDOFF)
+	ls $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base $(if $(wildcard $(PROJECT_DIR)/eco/rtl.patch),handoff-eco)
+handoff-base: $(foreach level,lfe_slice lfe_route_map lfe_top,$(FLOW_BUILD)/$(level)/$(level).lef)
+	$(call handoff_revision,base)
+
+handoff-eco: handoff-base eco-route
+	$(call handoff_revision,eco)
 
 # buffers of each routed level by the step that placed them and the source that they serve
 .PHONY: repair-buffers
