@@ -1,0 +1,93 @@
+include = "signoff/lfe_top.limits.toml"
+name = "lfe_top_eco"
+design = "designs/lfe_top_eco.json"
+
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
+# The top is not rebuilt for the ECO: its synthesis reads the slice as a black box, and its layout
+# is the base's with the ECO slice's views and GDS.
+[files]
+synth = "$synth/lfe_top/lfe_top.v"
+def = "$flow/lfe_top_eco/6_final.def"
+gds = "$flow/lfe_top_eco/6_final.gds"
+
+# The DEF is the base's own file, placement, pins and outline included, and sign-off compares no
+# layout with itself, so the comparison starts from the base top's routed netlist.
+[frozen]
+start = "$flow/lfe_top_eco/base.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfe_top.shift.sdc"]
+
+[[macro]]
+name = "lfe_slice"
+lef = "$flow/lfe_slice_eco/lfe_slice.lef"
+gds = "$flow/lfe_slice_eco/6_final.gds"
+lib = { slow = "$flow/lfe_slice_eco/lfe_slice_slow.lib", typical = "$flow/lfe_slice_eco/lfe_slice_typical.lib", fast = "$flow/lfe_slice_eco/lfe_slice_fast.lib" }
+report = "build/signoff/lfe_slice_eco/report.json"
+
+[[macro]]
+name = "lfe_route_map"
+lef = "$flow/lfe_route_map/lfe_route_map.lef"
+gds = "$flow/lfe_route_map/6_final.gds"
+lib = { slow = "$flow/lfe_route_map/lfe_route_map_slow.lib", typical = "$flow/lfe_route_map/lfe_route_map_typical.lib", fast = "$flow/lfe_route_map/lfe_route_map_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched by location after global placement; the RTL ties the top's own scan_out bits low"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_capture.link_down_q"]
+reason = "link-down levels captured on ref_clk enter a two-stage synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_capture.capture_valid"]
+stages = 3
+reason = "the capture valid flag is synchronized one stage deeper than the levels, so the fabric side compares levels only once they have settled"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain it reaches"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] tells a transfer from IDLE and BUSY"
