@@ -147,6 +147,8 @@ var
 
   -- read registers
   r: sweep_t;
+  -- only the broken-rule run 12 sets it, for a kept read that still holds off a move
+  r_hit: boolean;
   w: write_back_t;
 
   -- sweep
@@ -540,6 +542,7 @@ begin
   init_pointer := 0;
 
   r.valid := false;
+  r_hit := false;
   undefine r.cell;
   undefine r.data;
   undefine r.stale;
@@ -1183,8 +1186,6 @@ var
   c: cell_t;
   b: bank_t;
 begin
-  assert !ECO "the slice as built has no ECO";
-
   deq_new := deq_p.valid & deq_p.fresh;
   if deq_new then
     deq_cell := deq_p.cell;
@@ -1327,7 +1328,7 @@ begin
           if slots[j].cell = c then pending := true; endif;
         endif;
       endfor;
-      if r.valid & r.stale then
+      if r.valid & (r.stale | r_hit) then
         if r.cell = c then pending := true; endif;
       endif;
     endif;
@@ -1559,6 +1560,7 @@ begin
 
   -- R and W take the bank outputs, and a read is stale if a dequeue of its cell is in its L cycle
   r.valid := false;
+  r_hit := false;
   undefine r.cell;
   undefine r.data;
   undefine r.stale;
@@ -1576,6 +1578,14 @@ begin
       r.stale := false;
       if deq_new then
         r.stale := deq_cell = sram[i].cell;
+      endif;
+      -- ECO: the read is kept and loses the destinations of the dequeue that made it stale
+      if ECO & r.stale then
+        r.stale := false;
+        r_hit := MUTANT = 12;
+        if MUTANT != 11 then
+          r.data := bclr(r.data, deq_mask);
+        endif;
       endif;
     elsif sram[i].op = OP_DEQ_READ then
       w.valid := true;
