@@ -172,6 +172,7 @@ while {[llength $freed] > 0} {
   if {[llength [lmap output $outputs {expr {[is_read $output] ? 1 : [continue]}}]] > 0} {
     continue
   }
+  puts "eco: swept [$driver getName] ([[$driver getMaster] getName])"
   odb::dbInst_destroy $driver
   foreach output $outputs {
     odb::dbNet_destroy $output
@@ -341,41 +342,43 @@ if {[llength $flops] > 0} {
   puts "eco: [llength $flops] flops stitched after [$previous getName]"
 }
 
-# room for the new cells: fill taken out around each of them, every other cell held in place
-set site [[lindex [$block getRows] 0] getSite]
-set half_width [expr {int(3.0 * $dbu)}]
-set half_height [expr {2 * [$site getHeight]}]
-set width [expr {2 * $half_width}]
-set height [expr {2 * $half_height}]
-set near [dict create]
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  for {set i -1} {$i <= 1} {incr i} {
-    for {set j -1} {$j <= 1} {incr j} {
-      dict lappend near [list [expr {$x / $width + $i}] [expr {$y / $height + $j}]] [list $x $y]
+# room for new cells: the fill around each of them is taken out
+proc make_room {insts} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set half_width [expr {int(3.0 * $::dbu)}]
+  set half_height [expr {2 * [$site getHeight]}]
+  set width [expr {2 * $half_width}]
+  set height [expr {2 * $half_height}]
+  set near [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        dict lappend near [list [expr {$x / $width + $i}] [expr {$y / $height + $j}]] [list $x $y]
+      }
     }
   }
-}
-set fill_removed 0
-foreach fill [$block getInsts] {
-  if {![is_fill $fill]} {
-    continue
-  }
-  lassign [$fill getLocation] fill_x fill_y
-  set key [list [expr {$fill_x / $width}] [expr {$fill_y / $height}]]
-  if {![dict exists $near $key]} {
-    continue
-  }
-  foreach place [dict get $near $key] {
-    lassign $place x y
-    if {abs($fill_x - $x) <= $half_width && abs($fill_y - $y) <= $half_height} {
-      odb::dbInst_destroy $fill
-      incr fill_removed
-      break
+  set removed 0
+  foreach fill [$::block getInsts] {
+    if {![is_fill $fill]} {
+      continue
+    }
+    lassign [$fill getLocation] fill_x fill_y
+    set key [list [expr {$fill_x / $width}] [expr {$fill_y / $height}]]
+    if {![dict exists $near $key]} {
+      continue
+    }
+    foreach place [dict get $near $key] {
+      lassign $place x y
+      if {abs($fill_x - $x) <= $half_width && abs($fill_y - $y) <= $half_height} {
+        odb::dbInst_destroy $fill
+        incr removed
+        break
+      }
     }
   }
+  puts "eco: $removed fill cells taken out"
 }
-puts "eco: $fill_removed fill cells taken out"
 
 proc place_new {} {
   set new [dict create]
@@ -394,8 +397,6 @@ proc place_new {} {
     $inst setPlacementStatus PLACED
   }
 }
-place_new
-
 # routes of the nets whose pins changed
 proc reroute {} {
   foreach net [lsort -unique $::touched] {
@@ -410,44 +411,77 @@ proc reroute {} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   extract
+  global_route -start_incremental
 }
-reroute
-report_slack routed
+
+# cells that a step added join the new ones, and their nets the rerouted ones
+proc take_new {} {
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::present $inst] && ![is_added $inst]} {
+      lappend ::added $inst
+      dict set ::new $inst 1
+      lappend taken $inst
+    }
+  }
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend ::touched [$iterm getNet]
+      }
+    }
+  }
+  make_room $taken
+  place_new
+}
 
 # Timing is repaired on the new cells alone: every other cell and net is held, and stays put.
-set held {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[is_added $inst]} {
-    continue
+proc hold_base {} {
+  set ::held {}
+  foreach inst [$::block getInsts] {
+    if {[is_added $inst] || [is_fill $inst]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::held $inst
+    }
   }
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+  set open [dict create]
+  foreach net $::touched {
+    if {![catch {$net getName}]} {
+      dict set open $net 1
+    }
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set open [$iterm getNet] 1
+      }
+    }
   }
-}
-set open_nets [dict create]
-foreach net $touched {
-  if {![catch {$net getName}]} {
-    dict set open_nets $net 1
-  }
-}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set open_nets [$iterm getNet] 1
+  set ::held_nets {}
+  foreach net [$::block getNets] {
+    if {![dict exists $open $net] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
     }
   }
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $open_nets $net] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+
+proc release_base {} {
+  foreach inst [lsort -unique $::held] {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
   }
 }
 
@@ -455,35 +489,59 @@ set present [dict create]
 foreach inst [$block getInsts] {
   dict set present $inst 1
 }
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+make_room $added
+place_new
 
-# cells that repair added join the new ones, and their nets the rerouted ones
-foreach inst [$block getInsts] {
-  if {![dict exists $present $inst]} {
-    lappend added $inst
-    dict set new $inst 1
-  }
-}
+# wide new nets buffered before they are routed
+hold_base
+estimate_parasitics -placement
+repair_design
+take_new
+release_base
+reroute
+report_slack routed
+
+# A base net that misses setup once new cells load it gives those loads a buffer of their own
+# beside its driver, so that the base path sees about the load it had before.
+set new_loads [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend touched [$iterm getNet]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict lappend new_loads $net "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
-place_new
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set isolated 0
+dict for {net pins} $new_loads {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {} || [is_added [$driver getInst]]} {
+    continue
+  }
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[get_property $driver_pin slack_max] >= 0} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  incr isolated
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_isolation_$isolated -net_name eco_isolation_$isolated
+  lappend touched $net
 }
+puts "eco: $isolated base nets isolated from their new loads"
+take_new
+
+hold_base
+repair_timing -setup -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+take_new
+release_base
 reroute
 report_slack repaired
 
