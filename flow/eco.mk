@@ -76,11 +76,12 @@ $(call eco_results,lfe_top)/6_final.gds: $(addprefix $(call eco_results,lfe_top)
 		MACRO_LEFS='$(ECO_SLICE)/lfe_slice.lef $(FLOW_BUILD)/lfe_route_map/lfe_route_map.lef' \
 		ADDITIONAL_GDS='$(call eco_results,lfe_slice)/6_final.gds $(FLOW_BUILD)/lfe_route_map/6_final.gds'
 
-$(ECO_TOP)/base.def: $(call results,lfe_top)/6_final.def
+# sign-off compares no layout with itself, so the top's frozen comparison starts from the base netlist
+$(ECO_TOP)/base.v: $(call results,lfe_top)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-eco-top: eco-slice $(ECO_TOP)/base.def $(call eco_results,lfe_top)/6_final.gds
+eco-top: eco-slice $(ECO_TOP)/base.v $(call eco_results,lfe_top)/6_final.gds
 	cp $(call eco_results,lfe_top)/6_final.def $(call eco_results,lfe_top)/6_final.gds $(ECO_TOP)/
 
 # sign-off of the ECO revision, the slice first since the top's run reads its report
