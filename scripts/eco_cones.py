@@ -462,7 +462,7 @@ def main():
         source = patched.driver.get(net)
         if source and source[0] and not patched.is_state(patched.instances[source[0]][0]):
             stack.extend(patched.inputs(source[0]).values())
-    candidate_values = {new.values[net] for net in cone} - {CLOCK, 0, full}
+    candidate_values = {new.values[net] for net in cone} - {CLOCK}
     substitutions = []
     original = dict(old.values)
     for _ in range(64):
@@ -618,8 +618,13 @@ def main():
         made[net] = result
         return result
 
+    def tie(net):
+        source = patched.driver.get(net)
+        return bool(source and source[0] and patched.instances[source[0]][0].startswith("TIE"))
+
     for net, value in substitutions:
-        edits.append(("substitute", net, realize(min(patched_values[value], key=lambda net: net not in made))))
+        source = min(patched_values[value], key=lambda net: (not tie(net), net not in made))
+        edits.append(("substitute", net, realize(source)))
     by_value.update(value_table(old.values, {net for net, _ in substitutions}))
     for index in changed:
         endpoint = endpoints[index]

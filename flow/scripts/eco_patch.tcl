@@ -51,6 +51,49 @@ proc report_slack {stage} {
     setup tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 }
 
+# Scan inputs, and buffers that lead only to scan inputs or scan outputs (hold buffers on a chain
+# among them), are left alone by functional edits.
+proc is_scan_pin {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    set loads 0
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        if {![is_scan_pin $load]} {
+          return 0
+        }
+        incr loads
+      }
+    }
+    return [expr {$loads > 0}]
+  }
+  return 0
+}
+
+# the next stage of a scan chain
+proc scan_successor {inst} {
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_scan_pin $iterm]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
 # timing of the base on its own extraction
 define_process_corner -ext_model_index 0 X
 extract
@@ -60,6 +103,7 @@ global_route -start_incremental
 
 # the edits
 set added {}
+set dropped {}
 set flops {}
 set touched {}
 set freed {}
@@ -104,13 +148,16 @@ foreach line [split [read $handle] \n] {
       set old [find_net $old]
       set net [find_net $net]
       foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_scan_pin $iterm]} {
           $iterm disconnect
           $iterm connect $net
         }
       }
       lappend freed $old
       lappend touched $old $net
+    }
+    remove {
+      lappend dropped [find_inst [lindex $fields 0]]
     }
     port {
       lassign $fields port net
@@ -128,6 +175,35 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+
+# A register that the patch drops leaves its chain: the stage before it feeds the one after it
+# through an inverter, which keeps the chain's polarity.
+foreach inst $dropped {
+  set successor [scan_successor $inst]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $successor} {
+      error "eco: [$inst getName] is dropped but still read by [[$iterm getInst] getName]"
+    }
+  }
+  set scan_in [[$inst findITerm SI] getNet]
+  lappend freed [[$inst findITerm D] getNet]
+  if {$successor ne {}} {
+    $successor disconnect
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_scan_bypass_[llength $added]]
+    $inverter setLocation {*}[$inst getLocation]
+    $inverter setPlacementStatus PLACED
+    lappend added $inverter
+    [$inverter findITerm A] connect $scan_in
+    set net [odb::dbNet_create $block [$inverter getName]_y]
+    [$inverter findITerm Y] connect $net
+    $successor connect $net
+    lappend touched $net $scan_in
+  }
+  puts "eco: dropped [$inst getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 
 # dead logic behind the rewired pins
 proc is_read {net} {
@@ -284,16 +360,6 @@ foreach entry $flops {
 
 # New flops go into the chain after the nearest scan flop, one after the other. SDFH has only
 # QN, so an odd count would turn the chain's polarity, and an inverter follows them then.
-proc scan_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer* [[$iterm getInst] getName]]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
 if {[llength $flops] > 0} {
   set xs {}
   set ys {}
