@@ -1,9 +1,11 @@
 ECO_DIR := build/eco
+ECO_LEVELS := lfe_slice_eco lfe_top_eco
 
 # patched copies of the frozen sources
 ECO_RTL_lfe_slice := $(addprefix $(ECO_DIR)/,$(RTL_lfe_slice))
 ECO_RTL_ALL := $(addprefix $(ECO_DIR)/,$(RTL_ALL))
 ECO_RTL_MODELS := $(addprefix $(ECO_DIR)/,$(RTL_MODELS))
+ECO_BENCH := $(ECO_DIR)/model/lfe_model_pkg.sv $(ECO_DIR)/tb/lfe_tb.sv
 
 # A hunk that does not apply exactly stops the build, since a patch taken with fuzz onto a
 # changed base would build a revision that nobody has reviewed.
@@ -18,11 +20,20 @@ endef
 $(ECO_DIR)/rtl.applied: eco/rtl.patch $(wildcard rtl/*.sv rtl/models/*.sv)
 	$(call apply_patch,eco/rtl.patch,rtl)
 
-$(ECO_RTL_ALL) $(ECO_RTL_MODELS): $(ECO_DIR)/rtl.applied
+$(ECO_DIR)/bench.applied: eco/tb.patch tb/lfe_tb.sv model/lfe_model_pkg.sv
+	$(call apply_patch,eco/tb.patch,tb model)
 
-.PHONY: eco eco-rtl eco-lint synth-slice-eco
-eco: eco-rtl
+$(ECO_RTL_ALL) $(ECO_RTL_MODELS): $(ECO_DIR)/rtl.applied
+$(ECO_BENCH): $(ECO_DIR)/bench.applied
+
+.PHONY: eco eco-rtl eco-bench eco-lint synth-slice-eco $(addprefix bench-,$(ECO_LEVELS))
+eco: eco-rtl eco-bench
 eco-rtl: $(ECO_DIR)/rtl.applied
+eco-bench: $(ECO_DIR)/bench.applied
+
+# testbench of both ECO levels on the patched copies
+$(addprefix bench-,$(ECO_LEVELS)): bench-%: eco
+	signoff run signoff/$*.toml -j 3 --only lock,design,bench --out build/signoff_$*_bench
 
 # lint of the patched RTL, with the same waivers as the base
 eco-lint: $(ECO_DIR)/rtl.applied
