@@ -271,3 +271,88 @@ run by ``make model``. Timing and placement runs are recorded in ``runs/``.
        (Specification, Slice).
      - slice pipeline model (slice as built, passes, and fails without
        either half of the rule)
+
+
+ECO review
+==========
+
+The ECO (Specification, The ECO) changes how the slice meets a dequeue that
+hits a sweep read, so its text was taken through the same kind of review,
+from the specification and Interface alone. Seven cases were worked through
+cycle by cycle on one cell with two moved destinations: one dequeue in every stage from its port
+register to R, two dequeues against one read, a hit on a re-read slot and on a
+moved enqueue, a hit with the list full and ``ret_ready`` low, a hit on the
+last sweep read before the route beats, a fabric reset during a hit, and a
+scan shift around one. The text gave the right outcome for all but the five
+faults below. They were fixed in the specification, in Interface and, for E1,
+by the patch as it was written.
+
+In the ECO bench, ``deq_collide`` ends with directed cases on slice 0 under a
+plan that moves every destination to one link. The sweep is parked on a full
+list and released with one copy taken, which fixes the cycle in which the read
+of the next cell is issued. A kept read makes slice 0 return its copies in
+pointer order, and a replayed one does not, so the bench checks the order
+around each hit as well as the reference model's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A free cell's enqueue waits in its port while write-backs of two
+       other cells take its bank, and a dequeue of the new cell makes the
+       sweep read of the cell stale. The enqueue is granted while that read
+       is in R and is not moved, because a stale read is pending there, but
+       the ECO never reads the cell again. Its moved destinations are lost.
+     - serious
+     - No read is stale in the ECO revision, so none holds off a move. The
+       patch holds ``r_stale`` low, which also clears the pending term.
+     - ``deq_collide`` (enqueue held by two write-backs while its cell's
+       read is hit), slice pipeline model (slice as built with the ECO,
+       passes, and fails when a kept read still holds off a move)
+   * - E2
+     - The hit was "open at the edge of the read" with the mask from a
+       register beside R. At edge k no dequeue is open and nothing is
+       cleared, and W never holds the hitting dequeue, so a destination is
+       returned twice or another cell's destination is cleared.
+     - serious
+     - The hit is the dequeue accepted at edge k+1, whose mask is taken from
+       P as the read data enters R.
+     - ``deq_collide`` (dequeue accepted four cycles before to three cycles
+       after the read is issued, the hit dequeue in hold with another cell's
+       overlapping dequeue in P, and with one in W), slice pipeline model
+       (fails without the clear)
+   * - E3
+     - A hit flag for a dequeue that is writing back can never be set in the
+       slice as built, since such a dequeue holds the read back.
+     - minor
+     - No hit flag. One mask is cleared, and ``r_stale`` stays a register
+       held low.
+     - mutants of the ECO bench
+   * - E4
+     - The text kept a stale sweep read but did not say whether a stale
+       re-read of a moved enqueue is kept.
+     - minor
+     - Every stale read is kept, from the pointer or from a slot
+       (Specification, The ECO, and Interface, Meeting requests).
+     - ``deq_collide`` (dequeues one to four cycles after a moved enqueue
+       is taken)
+   * - E5
+     - A scan shift entered during a hit and left without a reset leaves
+       copies and residues undefined, and no document said so.
+     - minor
+     - A fabric reset must follow a shift before the QM ports are used
+       (Interface, Resets).
+     - ``deq_collide`` (scan shift around a hit, then a fabric reset and a
+       new plan)
+
+The other cases gave the same copies in both revisions: two dequeues against
+one read leave nothing to return, a hit with the list full and ``ret_ready``
+low is held in the list like any entry, a hit on the last sweep read lets
+``sweep_done`` rise without a re-read, and a fabric reset during a hit
+abandons the plan. ``deq_collide`` covers each of them.

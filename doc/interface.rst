@@ -495,9 +495,10 @@ copy is what the return port transfers.
    * - Dequeue and the sweep read of its entry
      - The sweep does not read an entry while a dequeue of it is on its way to
        the write-back. A read that is already in the bank when the dequeue is
-       accepted is stale. The base revision reads the entry again after the
-       write-back, and the ECO revision clears the dequeue's destinations from
-       the read data. Either way no copy holds the dequeued destinations.
+       accepted is stale, whether it comes from the pointer or from a re-read
+       slot. The base revision reads the entry again after the write-back, and
+       the ECO revision clears the dequeue's destinations from the read data.
+       Either way no copy holds the dequeued destinations.
    * - Dequeue and a copy of its cell not yet accepted (in the list, entering
        it, or on the return port)
      - The copy loses the dequeued destinations and is withdrawn when empty.
@@ -574,6 +575,14 @@ Reference reset alone (``ref_rst_n``)
    edge. A link whose level changed in that time gives its edge when the hold
    ends, and a link that went down and came up again within it is not seen.
    The fabric side keeps running.
+
+Scan shift
+   A shift loads every scan flop from the chains, and the clock gates are open
+   while ``scan_en`` is 1, so after a shift every register of the slices, the
+   route map unit and the top and every residue are undefined. The macros can
+   be written during a shift, and the tables with them. A fabric reset must
+   follow a shift before the QM ports are used, as after a fabric reset
+   alone, and software writes the tables again before it sets ENABLE.
 
 First cycle after a reset
    A register access in the first cycle after ``rst_n`` is released takes

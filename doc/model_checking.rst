@@ -259,12 +259,19 @@ both taking the same slot, a credit returned twice, and a list entry written
 without a credit. To finish within five minutes the configuration runs with
 three cells (cells 0 and 2 share bank 0), so requests still meet on one cell
 and on one bank. The initialisation timing is the model's own, one
-cycle later than the RTL's, and the ECO is not modelled for the slice as
-built.
+cycle later than the RTL's.
 
 Every property holds, including progress. Without the MC9 rule the slice as
 built failed with MC9 (see Findings), and each half of the rule removed
 alone fails with it again (see Broken rules).
+
+With ``ECO`` set as well, the model follows the ECO revision of the slice. A
+read that a dequeue makes stale in its L cycle is kept, loses that dequeue's
+mask on its way into R and enters L like any other read, so it takes no
+re-read slot and holds off no move. Every property holds, including progress.
+The ECO without the clear returns a dequeued destination, and an ECO whose
+kept read still holds off a move loses the moved destinations of an enqueue
+granted while that read is in R (see Broken rules).
 
 
 Decisions made while writing the models
@@ -365,10 +372,11 @@ plan.
        whose dequeue had made its list update while the read was still in
        the bank. Destination 1 was returned after its dequeue.
      - The ECO clears from R the masks of every dequeue of the cell that is
-       open at the edge of the sweep read. At most two can be open (one
-       writing back and one waiting in the port register), so the two ECO
-       flops are one hit flag for each, and the masks are taken from the
-       dequeue registers.
+       open at the edge of the sweep read. In the model's bank order two can
+       be open (one writing back and one waiting in the port register). The
+       slice as built issues no read while a dequeue of its cell is on its
+       way to the write-back, so only the dequeue accepted as the read
+       reaches the bank can hit it, and its mask is taken from P.
    * - MC6
      - Pipeline. The residue check failed two cycles after reset: the model
        raised init_done when the last initialisation writes were issued, one
@@ -484,6 +492,14 @@ fails. The runs used before the last edits of each model give the following.
        (MC9)
      - returned destination not moved by this plan
      - 1,057,251
+   * - pipeline, slice as built, ECO
+     - the kept read loses the mask of the dequeue that hit it (MC5)
+     - returned destination already dequeued
+     - 7,984
+   * - pipeline, slice as built, ECO
+     - a kept read does not hold off the move of an enqueue of its cell
+     - moved destination never returned
+     - 180,279
 
 
 Bench cases

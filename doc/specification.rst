@@ -601,7 +601,9 @@ MC3       a route beat for a link that is down gives no route (Interface,
           QM obligations)
 MC4       a cell has at most one re-read slot, and an enqueue is not moved
           while a re-read of its cell is pending (Slice, Enqueues)
-MC5       the ECO clears the mask of every open dequeue of the cell (The ECO)
+MC5       the ECO clears the mask of every open dequeue of the cell, which in
+          the slice as built is the one accepted as the read reaches the
+          bank (The ECO)
 MC6       no request reaches a bank before initialisation has landed
           (Slice, Plan and status)
 MC7       the younger of two requests of one cell waits (Slice, Ports)
@@ -825,21 +827,38 @@ The QM team asks that a dequeue which hits the entry being swept clears its
 destinations from the read data instead of having the entry read again. Both
 revisions ship, since the change awaits their ordering review.
 
-In the ECO revision a stale sweep read is kept. The masks of the dequeues of
-its cell that are open at the edge of the read are cleared from the read data
-as it enters R, and the entry is processed normally. At most two dequeues can
-be open against one read (MC5), one writing back and one in its port register,
-so the two new flops are one hit flag for each, and the masks come from the
-dequeue registers that already feed the write-back. In the slice as built a
-read is not issued while a dequeue of its cell is on its way to the
-write-back, so only the dequeue whose L cycle meets the read can hit it, and
-the existing stale term in R's stage finds that case.
+In the ECO revision a stale read, from the pointer or from a re-read slot, is
+kept. With the read timed from the edge k at which its bank-pin registers load,
+it is hit by a dequeue of its cell that is accepted at edge k+1. That dequeue
+is in its first cycle in P, its L cycle, while the read data crosses the 4:1
+select to R, and the existing stale term finds it. Its mask is taken from P
+and cleared from the read data as the data enters R at edge k+2. The entry then
+goes through L like any other read. No other dequeue can hit a read. One that
+is open at edge k, or accepted at it, holds the read back, and one accepted at
+edge k+2 has its L cycle together with the entry, so L clears its mask as in
+the base revision.
 
-The change is about 140 gates and the two flops. The dequeue mask register sits beside R, R's clock gate has room
-for two more sinks, and the scan chains are stitched by location, so the patch
-stays within the area around R. At most 250 cells may be added or moved.
+Because no read is stale, no read takes a re-read slot or holds off the move
+of an enqueue. An enqueue granted while a hit read of its cell is in R is
+classified as in the base revision and is moved on arrival if the pointer has
+passed its cell. The kept read cannot hold the enqueue's mask, since the
+enqueue writes its bank after the read. The re-read slots keep serving moved
+enqueues, and the pointer still reserves a slot for every read in flight,
+which the ECO no longer needs but leaves as it is.
 
-The macros, the clock tree, the route map unit and the top stay frozen. The new
-flops go on R's existing clock leaf and an existing scan chain. The ECO is
-applied once to the slice database, and all four instances take the patched
-layout.
+MC5 found two open dequeues against one read in the pipeline model, whose
+bank order issues a read while a dequeue of its cell is on its way to the
+write-back. The slice as built never issues such a read, so one mask is
+cleared and the ECO needs no new flop. ``r_stale`` stays a register held low,
+so that the sweep and list logic behind it keep their gates and only the
+next-state functions of ``r_mask`` and ``r_stale`` change.
+
+The patch adds one gate level at R's input for each of the 128 mask bits.
+P's mask already fans out to every list entry between R and the south edge,
+so it reaches R without new long wires. Synthesis gives 21,300 cells against
+the base's 21,223, with the same 5,963 registers. At most 250 cells may be
+added or moved.
+
+The macros, the clock tree, the route map unit and the top stay frozen, and
+the scan chains keep their flops. The ECO is applied once to the slice
+database, and all four instances take the patched layout.
