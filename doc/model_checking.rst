@@ -28,7 +28,7 @@ Configurations are selected by constants at the head of each model, which
 rule), and in the pipeline model ``PROGRESS``, ``ENQUEUES``, ``CELLS``,
 and ``RTL_REREAD`` (the slice as built).
 
-.. list-table:: Last run of ``make model`` (7 min 19 s of runs)
+.. list-table:: Last run of ``make model`` (10 min 23 s of runs)
    :header-rows: 1
 
    * - Configuration
@@ -42,77 +42,103 @@ and ``RTL_REREAD`` (the slice as built).
      - pass
      - 124,022
      - 386,074
-     - 2 s
+     - 3 s
    * - pipeline, base design
      - pass
      - pass
      - 1,124,216
      - 10,254,595
-     - 103 s
+     - 117 s
    * - pipeline, ECO revision
      - pass
      - pass
      - 1,014,638
      - 9,434,767
-     - 92 s
+     - 95 s
    * - pipeline, progress (one enqueue)
      - pass
      - pass
      - 12,209
      - 107,968
-     - 6 s
+     - 3 s
    * - pipeline, slice as built
      - pass
      - pass
      - 1,431,313
      - 10,069,240
-     - 111 s
+     - 115 s
    * - pipeline, slice as built, progress (one enqueue)
      - pass
      - pass
      - 17,692
      - 123,508
+     - 8 s
+   * - pipeline, slice as built with the ECO
+     - pass
+     - pass
+     - 1,238,266
+     - 8,793,167
+     - 95 s
+   * - pipeline, slice as built with the ECO, progress (one enqueue)
+     - pass
+     - pass
+     - 16,501
+     - 115,759
      - 7 s
    * - message model without route_hold (``MUTANT=2``)
      - fail
      - fail
-     - 1,007
-     - 1,999
+     - 2,015
+     - 4,591
      - 0 s
    * - pipeline without the dequeue-behind-enqueue wait (``MUTANT=3``)
      - fail
      - fail
-     - 2,007
-     - 8,545
+     - 14,670
+     - 64,764
      - 1 s
    * - slice as built, enqueue moved while a re-read of its cell is pending
        (``MUTANT=7``)
      - fail
      - fail
-     - 278,928
-     - 1,546,994
-     - 16 s
+     - 968,242
+     - 6,495,744
+     - 68 s
    * - slice as built, sweep read of a cell whose dequeue waits in its port
        (``MUTANT=8``)
      - fail
      - fail
-     - 7,151
-     - 24,653
+     - 4,234
+     - 14,183
      - 0 s
    * - slice as built, enqueue after plan_close not held for the reads of its
        cell (``MUTANT=9``)
      - fail
      - fail
-     - 451,526
-     - 2,588,623
-     - 26 s
+     - 455,394
+     - 2,609,931
+     - 28 s
    * - slice as built, re-read slot not cleared by an enqueue after plan_close
        (``MUTANT=10``)
      - fail
      - fail
-     - 1,057,251
-     - 7,041,873
-     - 75 s
+     - 1,067,244
+     - 7,490,306
+     - 79 s
+   * - slice as built with the ECO, hit read kept without its clear
+       (``MUTANT=11``)
+     - fail
+     - fail
+     - 3,812
+     - 12,234
+     - 0 s
+   * - slice as built with the ECO, kept read holding off a move
+       (``MUTANT=12``)
+     - fail
+     - fail
+     - 89,556
+     - 385,972
+     - 4 s
 
 State counts of a run on two threads vary by a few percent between runs,
 because the threads share the search. A failing run stops at the first error
