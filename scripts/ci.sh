@@ -51,6 +51,12 @@ step synth_top make synth-top
 step early_route_map make early-lfe_route_map
 step early_top make early-lfe_top
 
+# the ECO revision's sources, patched into a copy, and its function checks
+step eco_sources make eco eco-lint
+for level in lfe_slice_eco lfe_top_eco; do
+  step "function_$level" signoff run "signoff/$level.toml" -j 3 --only lock,design,bench --out "build/signoff_${level}_ci"
+done
+
 for level in lfe_top lfe_slice lfe_route_map; do
   wait "${pids[$level]}"
   record "function_$level" $?
