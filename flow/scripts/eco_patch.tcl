@@ -3,6 +3,7 @@ load_design base.odb base.sdc
 set ::clock_tree_built 1
 source $::env(LFE_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
