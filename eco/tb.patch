@@ -1,24 +1,6 @@
 --- a/tb/lfe_tb.sv
 +++ b/tb/lfe_tb.sv
-@@ -241,6 +241,7 @@
-   longint deq_accepted [NUM_SLICES];
-   longint link_change_cycle = 0;
-   longint ret_seen_cycle = -10;
-+  int ret_order [$];
- 
-   // tables the bench writes
-   int line [LINE_LINKS];
-@@ -503,6 +504,9 @@
-           model.copy(s, int'(ret_cell[s]), int'(ret_link[s]), ret_mask[s]);
-           ret_count[s]++;
-           last_ret_cell[s] = int'(ret_cell[s]);
-+          if (s == 0) begin
-+            ret_order.push_back(int'(ret_cell[s]));
-+          end
-         end
-       end
-       if (route_valid && route_ready) begin
-@@ -1344,6 +1348,8 @@
+@@ -1344,6 +1344,8 @@
        fail($sformatf("with one re-read slot held the sweep returned at most %0d copies in %0d cycles", best, span));
      end
  
@@ -27,7 +9,7 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1368,22 +1374,356 @@
+@@ -1368,22 +1370,362 @@
        deq_queue[0].push_back(item(next + 2, unowed(0, next + 2)));
      end
  
@@ -61,6 +43,12 @@
 +
 +
 +  // ECO revision: a sweep read that a dequeue hits is kept, so slice 0 returns its copies in pointer order
++  int ret_order [$];
++
++  always @(ret_count[0]) begin
++    ret_order.push_back(last_ret_cell[0]);
++  end
++
 +  task automatic park_pointer(output int next);
 +    ret_mode[0] = READY_LOW;
 +    wait_cycles(60);
