@@ -323,7 +323,7 @@ around each hit as well as the reference model's rules.
      - serious
      - The hit is the dequeue accepted at edge k+1, whose mask is taken from
        P as the read data enters R.
-     - ``deq_collide`` (dequeue accepted four cycles before to three cycles
+     - ``deq_collide`` (dequeue accepted five cycles before to three cycles
        after the read is issued, the hit dequeue in hold with another cell's
        overlapping dequeue in P, and with one in W), slice pipeline model
        (fails without the clear)

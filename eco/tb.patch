@@ -124,7 +124,7 @@
 +    end
 +  endtask
 +
-+  // one dequeue of the read's cell, accepted from cycle go - 4 to go + 3, where go issues the read. Offset +1
++  // one dequeue of the read's cell, accepted from cycle go - 5 to go + 3, where go issues the read. Offset +1
 +  // hits the read in the bank, +2 meets it in R and the rest find the cell owned or the entry in the list.
 +  task automatic hit_offsets(lfe_plan plan, int first);
 +    int next;
