@@ -9,7 +9,9 @@ operation (O), limits, errors and mode changes (L), and budgets (B). Only
 faults that could be shown with a failing case were kept. The plan was then
 fixed. A second round on the refined slice pipeline and sequencer found five
 more cases (S), and the model checking that followed found eight (MC). The
-table keeps every finding, its fix and the test or run that covers it.
+table keeps every finding, its fix and the test or run that covers it. The
+ECO was worked through later in the same way, and its five cases (E) are kept
+in their own section.
 
 Bench runs are named by their ``+test=`` argument, and ``random`` runs with
 seeds 1 and 2. The message model and the slice pipeline model, in its base,
