@@ -23,34 +23,34 @@ lfe_slice,bench_deq_failover_cycles,1375
 lfe_slice,bench_failover_cycles,1066
 lfe_slice,bench_power_from_ns,9087
 lfe_slice,bench_power_to_ns,17168
-lfe_slice,cell_area_um2,4322.31
+lfe_slice,cell_area_um2,4309.67
 lfe_slice,core_area_um2,17983.1
 lfe_slice,die_area_um2,18602.7
 lfe_slice,excepted_endpoints,0
 lfe_slice,exceptions,2
-lfe_slice,hold_slack_ns,0.006451
+lfe_slice,hold_slack_ns,0.007102
 lfe_slice,period_ns,0.94118
-lfe_slice,power_mw,34.2684
-lfe_slice,setup_slack_ns,0.047863
+lfe_slice,power_mw,34.3705
+lfe_slice,setup_slack_ns,0.048241
 lfe_slice,synth_cells,21219
 lfe_slice,timed_endpoints,25486
-lfe_slice,wire_length_um,322650
+lfe_slice,wire_length_um,326373
 lfe_top,bench_cycles,21911
 lfe_top,bench_dense_block_cycles,128
 lfe_top,bench_deq_failover_cycles,1375
 lfe_top,bench_failover_cycles,1066
 lfe_top,bench_power_from_ns,9087
 lfe_top,bench_power_to_ns,17168
-lfe_top,cell_area_um2,2523.84
+lfe_top,cell_area_um2,2551.15
 lfe_top,core_area_um2,141955
 lfe_top,die_area_um2,143607
 lfe_top,excepted_endpoints,790
 lfe_top,exceptions,11
-lfe_top,hold_slack_ns,0.00337
+lfe_top,hold_slack_ns,0.013302
 lfe_top,max_delays_ns,0.94118
 lfe_top,period_ns,0.94118
-lfe_top,power_mw,164.431
-lfe_top,setup_slack_ns,0.03423
+lfe_top,power_mw,164.867
+lfe_top,setup_slack_ns,0.010038
 lfe_top,synth_cells,6935
 lfe_top,timed_endpoints,17903
-lfe_top,wire_length_um,292279
+lfe_top,wire_length_um,292736
