@@ -82,28 +82,38 @@ early-def-lfe_slice: build/flow/lfe_slice/results/asap7/lfe_slice/base/3_3_place
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on
-# each level, the partitions side by side and then the top, since the top's run reads theirs, and
-# then the own checks. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, so the second partition
-# starts later and the two never write it at once.
+# Both revisions from a clean checkout: every level to GDS, the ECO on the routed base slice, the
+# hand-off views of both, then the sign-off command on every configuration, the partitions and
+# the ECO slice side by side and then the two tops, since a top's run reads its partitions', and
+# the own checks on both revisions. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, so runs side by side
+# start SIGNOFF_STAGGER seconds apart and never write it at once.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STAGGER ?= 600
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := $(LEVELS) lfe_slice_eco lfe_top_eco
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1
 .PHONY: signoff
 signoff:
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) handoff
 	@failed=""; \
 	$(call signoff_level,lfe_slice) & slice=$$!; \
 	( sleep $(SIGNOFF_STAGGER); $(call signoff_level,lfe_route_map) ) & route_map=$$!; \
+	( sleep $$((2 * $(SIGNOFF_STAGGER))); $(call signoff_level,lfe_slice_eco) ) & slice_eco=$$!; \
 	wait $$slice || failed="$$failed lfe_slice"; \
 	wait $$route_map || failed="$$failed lfe_route_map"; \
-	$(call signoff_level,lfe_top) || failed="$$failed lfe_top"; \
-	for level in $(LEVELS); do tail -1 build/signoff_$$level.log | sed "s/^/$$level: /"; done; \
+	wait $$slice_eco || failed="$$failed lfe_slice_eco"; \
+	$(call signoff_level,lfe_top) & top=$$!; \
+	( sleep $(SIGNOFF_STAGGER); $(call signoff_level,lfe_top_eco) ) & top_eco=$$!; \
+	wait $$top || failed="$$failed lfe_top"; \
+	wait $$top_eco || failed="$$failed lfe_top_eco"; \
+	for config in $(SIGNOFF_CONFIGS); do tail -1 build/signoff_$$config.log | sed "s/^/$$config: /"; done; \
 	$(MAKE) -k own-checks > build/own_checks.log 2>&1 || failed="$$failed own-checks"; \
 	tail -1 build/own_checks.log; \
+	$(MAKE) -k own-checks REVISION=eco > build/own_checks_eco.log 2>&1 || failed="$$failed own-checks-eco"; \
+	tail -1 build/own_checks_eco.log | sed "s/^/eco: /"; \
 	echo "make signoff failed:$${failed:- none}"; test -z "$$failed"
 
 # placement, routing and hand-off
