@@ -5,9 +5,7 @@ Integration notes
 Roanoke-LFE (``lfe_top``) is delivered as one hard block of 443.23 x 324.00 um,
 routed on M1 to M7, with four slices and the route map unit inside it. It
 runs on the fabric clock and takes the link-down inputs on the SerDes reference
-clock. The ports, registers and transfer rules are given in Interface. Figures
-marked as not yet measured are to be taken from the sign-off run of the
-revision that is handed over.
+clock. The ports, registers and transfer rules are given in Interface.
 
 
 Clocks and latencies
@@ -16,17 +14,33 @@ Clocks and latencies
 =================================================  =========  ==========================
 Figure                                             Limit      Measured (slow corner)
 =================================================  =========  ==========================
-``clk`` insertion, top clock pin to any flop       595 ps     387.6 to 467.4 ps
-``clk`` insertion, top pin to a partition pin      245 ps     185.1 to 237.5 ps
-``clk`` insertion, partition pin to any flop       350 ps     280.3 ps (slice)
-``ref_clk`` insertion, top clock pin to any flop   595 ps     90.9 to 95.5 ps
-skew across the hierarchy                          100 ps     79.8 ps
-skew inside a partition                            80 ps      39.6 ps (slice)
+``clk`` insertion, top clock pin to any flop       595 ps     383.3 to 464.7 ps
+``clk`` insertion, top pin to a partition pin      245 ps     186.6 to 252.9 ps
+``clk`` insertion, partition pin to any flop       350 ps     276.0 ps (slice)
+``ref_clk`` insertion, top clock pin to any flop   595 ps     91.2 to 95.5 ps
+skew across the hierarchy                          100 ps     81.4 ps
+skew inside a partition                            80 ps      34.7 ps (slice)
 =================================================  =========  ==========================
 
-The figures come from ``make check-clock`` on the layouts of run route-02, with each
-level's own extraction. At the fast corner the registers of ``clk`` are clocked 242.4
-to 298.2 ps after the top's pin.
+The figures come from ``make check-clock`` on the layouts of run route-03, with each
+level's own extraction. The hand-off gives the latencies that the neighbours balance to,
+from the top's ``clk`` pin, in ``clock_latencies_slow.txt`` and ``_fast``:
+
+===========================================  ======================  ======================
+Registers                                    Slow corner (ps)        Fast corner (ps)
+===========================================  ======================  ======================
+top's own registers of ``clk``               383.3 to 439.8          238.2 to 284.3
+QM port registers of slice 0                 429.0 to 448.9          261.6 to 285.1
+QM port registers of slice 1                 428.7 to 448.6          261.3 to 284.8
+QM port registers of slice 2                 429.2 to 449.1          261.7 to 285.2
+QM port registers of slice 3                 429.6 to 449.5          262.1 to 285.6
+every register of slices 0 to 3              427.9 to 463.5          260.2 to 288.4
+every register of the route map unit         430.7 to 464.7          260.8 to 282.5
+top's own registers of ``ref_clk``           91.2 to 95.5            53.1 to 58.6
+===========================================  ======================  ======================
+
+These are the base revision's figures (route-03). The ECO revision has the same clock
+tree, and its own file is written with its hand-off.
 
 The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
 partition of this block. The port budgets assume that their registers are
@@ -77,11 +91,13 @@ are not on any chain.
 ================  ======================  ===========  =================
 Chains            Level                   Clock        Length
 ================  ======================  ===========  =================
-12s to 12s+11     slice s (s = 0 to 3)    ``clk``      not yet measured
-48 to 55          route map unit          ``clk``      not yet measured
-56 to 62          top                     ``clk``      not yet measured
-63                top                     ``ref_clk``  not yet measured
+12s to 12s+11     slice s (s = 0 to 3)    ``clk``      496 or 497 flops
+48 to 55          route map unit          ``clk``      589 or 590 flops
+56 to 62          top                     ``clk``      388 to 393 flops
+63                top                     ``ref_clk``  193 flops
 ================  ======================  ===========  =================
+
+The lengths come from the scan shift check of run route-03.
 
 
 Resets
@@ -142,34 +158,42 @@ Power
 The static IR-drop limit of 3% per rail is split as 2% inside each partition
 and 1% in the top's grid, so the chip's grid must add its own drop on top of
 the block's 3%. The macro power is taken at 5 mW for each of the 17 256 x 128
-macros and 2 mW for each of the three 128 x 64 macros, 91 mW in all. With them, the whole design draws 164.4 mW at the typical corner
-in the testbench's sustained workload (sign-off run signoff-01 of the top), and static
-IR drop reads 0.52% in the slice, 0.37% in the route map unit and 0.92% in the top's own grid.
+macros and 2 mW for each of the three 128 x 64 macros, 91 mW in all. With them, the whole
+design draws 164.9 mW at the typical corner in the testbench's sustained workload (sign-off
+run signoff-02 of the top), and static IR drop reads 0.52% in the slice, 0.37% in the route
+map unit and 0.92% in the top's own grid.
 
 
 Revisions
 =========
 
-Two revisions are handed over, built from one frozen base.
+Two revisions are handed over, built from one frozen base, the routed slice of run route-03.
 
 * The base revision is the design as placed and routed from the RTL.
-* The ECO revision clears the destinations of every open dequeue of a cell
-  from a sweep read that hits that cell, instead of reading the entry again. The change is applied to
-  the routed slice database, adding or moving at most 250 cells. The macros,
-  the clock tree, the route map unit and the top are unchanged, so the two
-  revisions have the same LEF, pins, clock latencies and port budgets.
+* The ECO revision keeps a sweep read that a dequeue of its cell meets in the bank, and
+  clears that dequeue's destinations from the read data as it enters R, instead of reading
+  the entry again. The change is applied to the routed slice database: 128 gates on the
+  inputs of R's mask and a tie cell that holds R's stale flag low, with no new flop. No base
+  cell is moved. The macros, the clock tree, the pins, the route map unit and the top are
+  unchanged.
 
-The two revisions differ only in the layout and netlist of the slice, which
-every one of the four slice instances shares. The ECO awaits the QM team's
-ordering review, so the chip chooses one of the two revisions.
+At the ports the two revisions have the same pins, LEF, clock latencies and port budgets.
+They differ in the order of the return port. In the base revision a sweep read that a
+dequeue hits is read again later, so that cell's copy leaves after the copies of the cells
+that follow it. In the ECO revision the copy leaves in pointer order, without the
+dequeue's destinations. Interface gives both rules. The slice's timing views differ only
+inside the slice. The ECO awaits the QM team's ordering review, so the chip chooses one of
+the two revisions.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the base revision to ``build/handoff/base/``,
-from the routed layouts that ``make route`` builds from a clean checkout. The ECO
-revision is not built yet, and its views will go to ``build/handoff/eco/``.
+``make handoff`` writes the views of the base revision to ``build/handoff/base/`` and those
+of the ECO revision to ``build/handoff/eco/``, from the routed layouts that ``make route`` and
+``make eco-route`` build from a clean checkout. In the ECO revision, ``lfe_slice`` is the ECO's
+layout, ``lfe_route_map`` is the base's, and ``lfe_top`` is the base top's layout, netlist and
+timing view with the ECO slices' GDS merged in.
 
 =================================================  ==================================================
 View                                               Content
@@ -181,8 +205,10 @@ View                                               Content
 ``LEVEL.v``                                        the routed netlist
 ``LEVEL.spef``                                     the extracted parasitics of that level alone
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``            the constraints of functional and shift mode
-``clock_arrivals_slow.txt``, ``_fast``             earliest and latest register clock arrival of each
-                                                   level and each partition's clock pin, in ps
+``clock_latencies_slow.txt``, ``_fast``            earliest and latest clock arrival, from the top's
+                                                   ``clk`` pin, of each partition's registers, each
+                                                   slice's QM port registers and the top's own
+                                                   registers, in ps
 =================================================  ==================================================
 
 Here LEVEL is ``lfe_top``, ``lfe_slice`` or ``lfe_route_map``. None of these files
