@@ -303,3 +303,39 @@ derate, so every figure that crosses a bank is an estimate.
      - n/a / 62
      - 443.23 x 324.00
      - `<route-02.rst>`_, `<signoff-01.rst>`_
+   * - route-03
+     - slice
+     - 6_final
+     - +48.2
+     - 0
+     - +7.1
+     - 6 edges (1 track each over the reserve)
+     - 0
+     - 29,168
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<route-03.rst>`_, `<signoff-02.rst>`_
+   * - route-03
+     - route map unit
+     - 6_final
+     - +27.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 21,859
+     - 51.4 / 58
+     - 100.66 x 101.52
+     - `<route-03.rst>`_, `<signoff-02.rst>`_
+   * - route-03
+     - top
+     - 6_final
+     - +10.0
+     - 0
+     - +13.3
+     - 61 edges (63 tracks over the reserve)
+     - 0
+     - 31,626
+     - n/a / 62
+     - 443.23 x 324.00
+     - `<route-03.rst>`_, `<signoff-02.rst>`_
