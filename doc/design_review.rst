@@ -348,9 +348,12 @@ around each hit as well as the reference model's rules.
      - A scan shift entered during a hit and left without a reset leaves
        copies and residues undefined, and no document said so.
      - minor
-     - A fabric reset must follow a shift before the QM ports are used
-       (Interface, Resets).
-     - ``deq_collide`` (scan shift around a hit, then a fabric reset and a
+     - Both resets must be held across a shift and released after it,
+       before the QM ports are used (Interface, Resets). The first version
+       asked for a fabric reset alone, and the gate-level runs of eco-01
+       showed the reference side's shifted registers and the port monitor
+       failing after it.
+     - ``deq_collide`` (scan shift around a hit inside both resets, then a
        new plan)
 
 The other cases gave the same copies in both revisions: two dequeues against

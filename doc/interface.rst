@@ -580,9 +580,10 @@ Scan shift
    A shift loads every scan flop from the chains, and the clock gates are open
    while ``scan_en`` is 1, so after a shift every register of the slices, the
    route map unit and the top and every residue are undefined. The macros can
-   be written during a shift, and the tables with them. A fabric reset must
-   follow a shift before the QM ports are used, as after a fabric reset
-   alone, and software writes the tables again before it sets ENABLE.
+   be written during a shift, and the tables with them. The reference side's
+   registers are shifted too, so ``rst_n`` and ``ref_rst_n`` must both be
+   asserted across a shift and released after it, before the QM ports are
+   used, and software writes the tables again before it sets ENABLE.
 
 First cycle after a reset
    A register access in the first cycle after ``rst_n`` is released takes

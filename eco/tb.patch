@@ -1,6 +1,15 @@
 --- a/tb/lfe_tb.sv
 +++ b/tb/lfe_tb.sv
-@@ -1344,6 +1344,8 @@
+@@ -453,7 +453,7 @@
+     end
+ 
+     // the AHB-Lite registers reset at the first edge of rst_n
+-    if (!rst_n && reset_edges > 1 && (!ahb_hreadyout || ahb_hresp)) begin
++    if (!rst_n && !scan_en && reset_edges > 1 && (!ahb_hreadyout || ahb_hresp)) begin
+       fail("AHB slave not ready and OKAY in reset");
+     end
+     if (rst_n && !ports_open && enq_ready == '1 && deq_ready == '1) begin
+@@ -1353,6 +1353,8 @@
        fail($sformatf("with one re-read slot held the sweep returned at most %0d copies in %0d cycles", best, span));
      end
  
@@ -9,7 +18,7 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1368,22 +1370,362 @@
+@@ -1377,22 +1379,374 @@
        deq_queue[0].push_back(item(next + 2, unowed(0, next + 2)));
      end
  
@@ -270,17 +279,29 @@
 +    await_cycle(resume + 2);
 +    deq_queue[0].push_back(item(next, owed_bit(next)));
 +    await_cycle(resume + 3);
++    // A shift loads every scan flop of both clock domains, the reference side's too, so both
++    // resets are held across it and the design's assertions are off until they have acted.
++    @(posedge clk);
++    #(period_ns * 0.3);
++    rst_n = 1'b0;
 +    if (shift) begin
++      $assertoff;
 +      ret_mode[0] = READY_LOW;
++      ref_rst_n = 1'b0;
++      ref_live = 1'b0;
 +      @(negedge clk);
 +      scan_en = 1'b1;
 +      wait_cycles(4);
 +      @(negedge clk);
 +      scan_en = 1'b0;
++      reset_edges = 0;
++      wait_cycles(12);
++      $asserton;
++      @(negedge ref_clk);
++      ref_rst_n = 1'b1;
++      ref_live = 1'b1;
++      @(negedge ref_clk);
 +    end
-+    @(posedge clk);
-+    #(period_ns * 0.3);
-+    rst_n = 1'b0;
 +    wait_cycles(8);
 +    for (int s = 0; s < NUM_SLICES; s++) begin
 +      deq_queue[s].delete();
