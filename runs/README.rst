@@ -339,3 +339,15 @@ derate, so every figure that crosses a bank is an estimate.
      - n/a / 62
      - 443.23 x 324.00
      - `<route-03.rst>`_, `<signoff-02.rst>`_
+   * - eco-01
+     - ECO slice
+     - 6_final
+     - +41.3
+     - 0
+     - +7.4
+     - not judged
+     - 0
+     - 27,164 placed (147 added)
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<eco-01.rst>`_
