@@ -9,7 +9,7 @@
        fail("AHB slave not ready and OKAY in reset");
      end
      if (rst_n && !ports_open && enq_ready == '1 && deq_ready == '1) begin
-@@ -1353,6 +1353,8 @@
+@@ -1444,6 +1444,8 @@
        fail($sformatf("with one re-read slot held the sweep returned at most %0d copies in %0d cycles", best, span));
      end
  
@@ -18,7 +18,7 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1377,22 +1379,374 @@
+@@ -1468,24 +1470,376 @@
        deq_queue[0].push_back(item(next + 2, unowed(0, next + 2)));
      end
  
@@ -38,7 +38,9 @@
        end
      end
 +    ret_mode[0] = READY_LOW;
-     wait_dequeues(0);
+     for (int s = 0; s < NUM_SLICES; s++) begin
+       wait_dequeues(s);
+     end
 +    hit_last_read(plan);
      wait_idle();
      check_registers();
