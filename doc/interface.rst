@@ -599,7 +599,8 @@ Failover time
 The workload run of the testbench prints ``FIGURE failover_cycles N``. N is the
 number of rising edges of ``clk`` from the rise of one ``link_down`` input to
 the edge at which the last copy of that failover is transferred, inclusive. The
-run has ENABLE set and every slice initialised, 1,024 queued cells that each
-owe destinations served by that link, tables that give exactly one alternate,
+run has ENABLE set and every slice initialised, a link that serves all 128
+destinations, 1,024 queued cells that each owe destinations served by that
+link, tables that give exactly one alternate,
 ``ret_ready`` held high, and no other QM or AHB traffic. The specification's
 limit is 1,300.

@@ -815,9 +815,14 @@ total                                                           about 1,194
 
 The first step includes up to 6.8 cycles of waiting for a ``ref_clk`` edge.
 The margin is about 106 cycles. QM traffic, replays and return-port
-back-pressure lengthen the sweep and are outside the budget. The workload run
-of the testbench measures 1,067 cycles with a failed link that serves four
-destinations, so its plan is shorter than the one budgeted.
+back-pressure lengthen the sweep and are outside the budget.
+
+The workload run of the testbench takes the figure ``failover_cycles`` in the
+budgeted case, a failed link that serves all 128 destinations and moves them
+to its one alternate, and measures 1,191 cycles, 109 under the limit
+(testbench of commit 2590e0e on the RTL of commit 8446294). The same run also
+fails a link that serves four destinations, whose plan is shorter, and reports
+1,066 cycles as ``failover_four_cycles``.
 
 
 The ECO
