@@ -4,31 +4,59 @@ Mutants
 The mutant check of each level's configuration draws 30 mutants over the level's own
 modules and 20 more in its control logic, and runs the twelve runs of the top-level
 testbench on each. In the slice's configuration the mutants sit in ``u_slice0`` alone, so
-every directed case for the slice runs on slice 0. The draw comes from the default seed,
-so the slice's survivors kept the numbers of the first draw.
+every directed case for the slice runs on slice 0. In the top's configuration they sit in
+any instance, so the cases added for it run on slices 1 to 3 or on every slice. The draws come from the default
+seed, so each survivor keeps its number from run to run.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - testbench
      - draw of 30 (85% needed)
      - control draw of 20 (70% needed)
-   * - slice, testbench of commit b4181c1
-     - 23 (76.7%)
-     - 14
+     - lines, branches
    * - slice
-     - 28 (93.3%)
+     - b4181c1
+     - 23
      - 14
+     -
+   * - slice
+     - 8842eb6
+     - 28
+     - 14
+     - 100%, 100%
+   * - slice
+     - 2590e0e
+     - 28
+     - 17
+     - 100%, 100%
    * - route map unit
-     - 28 (93.3%), 2 set aside
+     - 8842eb6
+     - 28, 2 set aside
      - 18
+     - 100%, 100%
+   * - route map unit
+     - 2590e0e
+     - 29, 2 set aside
+     - 19
+     - 100%, 100%
    * - top
-     - 29 (96.7%), 2 set aside
+     - 8842eb6
+     - 29, 2 set aside
      - 18
+     - 99.5%, 99.4%
+   * - top
+     - 2590e0e
+     - 29, 2 set aside
+     - 20
+     - 99.5%, 99.4%
 
-The figures come from ``signoff run signoff/<level>.toml -j 4 --only mutants`` with the
-testbench of this record on the RTL of commit 8446294, and the runs with ``--only
-lock,design,bench,mutants,coverage`` gave the same.
+Each row comes from ``signoff run signoff/<level>.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the RTL of commit 8446294, every check passing. The
+rows of testbench 8842eb6 are ``--only mutants`` runs of the same commands. With testbench
+2590e0e the twelve runs take 12.3 s of simulation together, and the workload run reports
+``failover_cycles`` 1,191 and ``failover_four_cycles`` 1,066.
 
 Slice survivors of the first draw
 ---------------------------------
@@ -104,6 +132,122 @@ MC9 case dequeues four cycles apart hold the slot of a moved enqueue across
    BENCH FAIL slice 0 copy of cell 195, enqueued at cycle 19310 after plan 7's last route beat
    at 19295 (cycle 19321, test enq_window)
 
+Survivors of testbench 8842eb6
+------------------------------
+
+Seven survivors changed an output that the testbench did not look at closely enough. Each
+now has a case of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - place
+     - change
+     - caught in
+   * - slice 92
+     - ``lfe_slice_bank.sv:72``
+     - ``wb_bank == enq_bank`` stuck at 1 in ``enq_free``
+     - ``deq_collide``
+   * - slice 95
+     - ``lfe_slice_order.sv:69``
+     - ``enq_h_valid`` stuck at 1 as the select of ``deq_first_match``
+     - ``deq_collide``
+   * - slice 101
+     - ``lfe_slice_order.sv:58``
+     - ``ep_dp`` stuck at 1
+     - ``deq_collide``
+   * - route map unit 28
+     - ``lfe_route_map_select.sv:39``
+     - bit 2 of link 90's bucket inverted on the left of a first-level compare
+     - ``multi_plan``
+   * - route map unit 107
+     - ``lfe_route_map_banks.sv:107``
+     - ``map_we_q`` stuck at 0 in ``map_read_q``
+     - ``ahb``
+   * - top 91
+     - ``lfe_slice_sweep.sv:215``
+     - ``stale_merge`` inverted in the ``slot_sweep`` update of slice 3
+     - ``deq_collide``
+   * - top 102
+     - ``lfe_slice_sweep.sv:212``
+     - ``arrival_index == j`` stuck at 1 in ``slot_cell`` of slice 3
+     - ``workload``
+
+Port rate. Mutant 92 holds back an enqueue during any write-back and mutant 101 orders
+requests of different cells as if they named one cell. Both only cost cycles, so the
+testbench now offers on every slice an enqueue to bank 0 and a dequeue to bank 1 or 2 in
+every cycle for 48 cycles. A write-back then always lands on the bank that the dequeue of
+its cycle does not use, nothing is owed to another request, and both readies must stay
+high::
+
+   BENCH FAIL slice 0 held a request back with its bank free (enq 1/0, deq 1/1)
+   (cycle 7560, test deq_collide)
+
+Same-cycle pairs. Mutant 95 lets a dequeue accepted together with an enqueue of its cell
+win the bank when the port turn is on its side, so its mask is lost under the enqueue.
+Four such pairs on an idle bank in a row cover both turns, and the O1 sweep reads the
+residues back::
+
+   BENCH FAIL slice 1 copy (cell 1017, link 121, mask 00000008000000080000000800000008)
+   carries destinations 00000000000000000000000000000008 that are not owed
+
+Selection ties. The route beats were already checked exactly, but no plan let both links of
+a first-level pair compete. ``pair_ties`` gives each destination below 95 one pair of
+links (2p and 2p + 1) and the failed link, with both links of a pair at bucket 0 or both
+at 15, and runs twice with the buckets swapped, as twelve passes each of deferred
+destinations. Mutant 28 then picks link 91 over link 90 at a tie::
+
+   BENCH FAIL route beat 4 of plan 70: expected (link 90, mask ...1000...), seen (link 91, ...)
+
+Table writes. Mutant 107 marks a map write as a read, so a plan that waited for a table
+write ORs the written row's old contents into F. The accesses around the empty plans of the
+``ahb`` run are now three writes of unchanged words in four, over twelve plan offsets::
+
+   BENCH FAIL slice 0 copy (cell 0, link 1, mask 00000001000000000000000000000000) fits
+   no running plan (cycle 11713, test ahb)
+
+Moved enqueues on slices 1 to 3. Under the stale-read plan each of these slices holds a
+moved enqueue in its slot while a second one arrives, then holds the sweep pointer at cell
+1000 with dequeues, empties the cell with the last one and enqueues it again in the next
+cycle. The pointer's read and the enqueue both wait for that write-back and the read goes
+first, so the enqueue is moved while the empty read is in R. Mutant 91 merges that read
+into the moved enqueue's slot as a sweep read, and ``sweep_done`` then waits for a re-read
+that the dequeues hold::
+
+   BENCH FAIL route phase waited for the re-read of a moved enqueue on slice 1
+   (cycle 18231, test deq_collide)
+
+Mutant 102 writes the cell of every new moved enqueue into every slot. It is caught in the
+mixed traffic of the workload run, not by a directed case, so a change of that traffic can
+let it survive again.
+
+Cycle offsets
+-------------
+
+Three directed cases rest on exact cycles. They now check the acceptance cycles that they
+assume and fail with the assumed cycle when the design no longer meets it:
+
+* ``deq_collide``, stale reads: the three dequeues are accepted in r + 2 to r + 4 after the
+  copy taken in r, and the copies of those cells come after the copy of the cell behind
+  them, which shows that their reads were stale. Each held moved enqueue must not come
+  back while its dequeues run.
+* ``enq_window``, MC4 and MC9: D1 in e + 1, E2 and D2 in e + 2, and Dn in n, E2 in n + 5
+  and D2 in n + 6.
+* ``list_full``: the waiting copy is taken in a + 1, the L cycle of the dequeue accepted in
+  a, and the return port is empty in a + 2.
+
+The cases on slices 1 to 3 check that the pointer was held at its cell, that the enqueue was
+moved behind it and that its re-read was still held when the route phase began. Each check
+was seen to fail once in a scratch copy of the testbench, with one offset moved by a cycle
+(by eight cycles for the hand-over, which still meets its case one cycle late)::
+
+   BENCH FAIL stale-read dequeue of slice 0 cell 962 accepted in cycle 14242, where the
+   case assumes 14241
+   BENCH FAIL MC4 E2 accepted in cycle 18336, where the case assumes 18335
+   BENCH FAIL slice 0 copy before cell 14 taken in cycle 8630, where the case assumes 8629
+   BENCH FAIL slice 1: the enqueue of cell 1000 was not moved behind the pointer and held
+
 Remaining survivors
 -------------------
 
@@ -121,16 +265,71 @@ W take the bank's read data only at the edge after a granted read, so the extra 
 reach no output. The rule for a RAM's idle pins would set it aside, but that analysis does
 not finish on the slice.
 
+Slice mutant 97 (``lfe_slice_dequeue.sv:30``, ``data_valid`` without its reset) keeps
+``data_valid`` for one cycle into a reset, while the stages before and after it are
+cleared. In that cycle both ports and the sweep are in reset, so the only registers it loads
+are the W data and cell, which are used only with ``wb_valid``. Even after a reset of one
+cycle the write-back that follows lands during initialisation, whose zero writes take every
+bank first. No output differs.
+
+Slice mutant 103 (``lfe_slice_port.sv:67``, the enqueue port's ``h_ahead`` reset to 1)
+changes a count that is read only while the hold register is valid, and the hold register is
+filled only together with a new count from P. No output differs.
+
+Slice mutant 106 (``lfe_slice_sweep.sv:224``, the pointer reset to 1,056 instead of 1,024)
+leaves bit 10 set, so the pointer is not running. Its low bits reach the bank pins and the
+issue registers only with a granted sweep read, and the compare that classifies enqueues
+sees a value above every cell either way. ``plan_load`` sets the pointer to 0. No output
+differs.
+
+Route map unit mutant 5 (``lfe_clock_gate.sv:8``, the clock of the planner's group 1 gate
+inverted) loads group 1's link and mask at the falling edge with the values of the cycle,
+half a cycle before the rising edge that would load the same values. Nothing samples those
+registers in the cycle in which they are written: the plan beats read the groups only after
+the selection has ended and the map rewrite only after it, and the hit compare that reads
+them in the same cycle feeds the group counter, which is clocked at the rising edge. In a
+simulation without delays no output differs.
+
+Route map unit mutant 101 (``lfe_route_map_planner.sv:384``, the beat registers' gate
+enabled whenever the unit is out of reset) lets ``plan_beat_group``, ``plan_beat_link`` and
+``plan_beat_mask`` follow group 0 between plans. The top copies them into its plan write
+registers while it builds a plan, but its groups and the slices' groups take them only with
+a ``plan_write`` pulse, which comes from ``plan_beat`` alone. No output of the top differs.
+
 The top's survivor 10 (``lfe_slice_order.sv:80``, a bit of ``wb_cell`` inverted in the
-write-back term of ``enq_wb_open``) changes timing at most, because the write-back takes
-the enqueue's bank in that cycle anyway. The route map unit's survivors 5 (a clock gate's
-clock inverted) and 28 (one bucket bit inverted in a selection compare) are within its bar
-and were not analysed.
+write-back term of ``enq_wb_open``) keeps the low two bits, so the write-back takes the
+enqueue's bank in that cycle either way and no enqueue is granted differently. The term also
+reaches ``arrival_wait``, which holds the pointer for a cycle when a moved enqueue finds no
+credit, so the mutant can move that cycle by one when a write-back of the cell or of the
+cell 16 apart is in its last stage. That changes the cycle of later copies only, and no case
+counts them exactly there. It stays within the bar.
 
-What failed or was not run
---------------------------
+Gate-level runs
+---------------
 
-The slice's check now reports ``nothing fails under the pending row lfe_slice:mutants:
-remove the row``, so its mutants check fails until the row leaves ``signoff/pending``. The
-directed cases count exact cycles and were run on RTL only. The gate-level runs were not
-repeated with them.
+With testbench 2590e0e, ``signoff run signoff/<level>.toml -j 4 --only gatesim`` passes
+24 of 24 gate-level runs at each level: the twelve runs on the synthesized netlist and on
+the routed netlist of the layouts in the build tree, from three random starts and from all
+ones. The directed cases with exact cycles therefore hold on the netlists too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate-level runs
+     - time
+   * - slice
+     - 24 of 24
+     - 564 s
+   * - route map unit
+     - 24 of 24
+     - 315 s
+   * - top
+     - 24 of 24
+     - 264 s
+
+What was not run
+----------------
+
+The ECO revision's testbench, which its patch derives from this one, was not run with these
+cases. No other seed of the mutant draw was run.
