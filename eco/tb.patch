@@ -9,7 +9,17 @@
        fail("AHB slave not ready and OKAY in reset");
      end
      if (rst_n && !ports_open && enq_ready == '1 && deq_ready == '1) begin
-@@ -1444,6 +1444,8 @@
+@@ -613,7 +613,8 @@
+           fail($sformatf("AHB transfer to %h never completed", ahb_data_request.address));
+         end
+       end
+-    end else if (unknown_armed && (!ahb_hreadyout || ahb_hresp)) begin
++    end else if (unknown_armed && (rst_n || (!scan_en && reset_edges > 1)) && (!ahb_hreadyout || ahb_hresp)) begin
++      // a scan shift loads the AHB registers too, so they are judged again from the second edge of rst_n after it
+       fail("AHB slave not ready and OKAY with no transfer in its data phase");
+     end
+     if (ahb_address_valid && ahb_hreadyout) begin
+@@ -1460,6 +1461,8 @@
        fail($sformatf("with one re-read slot held the sweep returned at most %0d copies in %0d cycles", best, span));
      end
  
@@ -18,16 +28,22 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1468,24 +1470,376 @@
-       deq_queue[0].push_back(item(next + 2, unowed(0, next + 2)));
+@@ -1488,30 +1491,376 @@
+       offset_check($sformatf("stale-read dequeue of slice 0 cell %0d accepted", next + i), cycle, resume + 2 + i);
      end
  
--    // the held read is a sweep read, so no route beat may be offered before its copy has been taken
+-    // The three reads are stale only if each is in the macro when its dequeue reaches L, which the pointer's
+-    // read of next + 3 in r + 4 shows: their re-reads follow it. The held read is a sweep read, so no route
+-    // beat may be offered before its copy has been taken.
 +    // the hit reads are kept, so the held cell's copy is offered while its dequeues still arrive
      start = cycle;
 -    while (plan.returned[0][next + 2] == '0) begin
 +    while (!(ret_valid[0] && int'(ret_cell[0]) == next + 2)) begin
        @(negedge clk);
+-      if (plan.returned[0][next + 3] == '0 && (plan.returned[0][next] != '0 || plan.returned[0][next + 1] != '0)) begin
+-        fail($sformatf("slice 0 returned cell %0d or %0d ahead of cell %0d, so its reads were not stale",
+-                       next, next + 1, next + 3));
+-      end
        if (route_valid) begin
          fail($sformatf("route beat offered while the stale sweep read of slice 0 cell %0d waits", next + 2));
        end
