@@ -1,10 +1,11 @@
 name,figure,value
-lfe_route_map,bench_cycles,21911
+lfe_route_map,bench_cycles,35078
 lfe_route_map,bench_dense_block_cycles,128
-lfe_route_map,bench_deq_failover_cycles,1375
-lfe_route_map,bench_failover_cycles,1066
-lfe_route_map,bench_power_from_ns,9087
-lfe_route_map,bench_power_to_ns,17168
+lfe_route_map,bench_deq_failover_cycles,1370
+lfe_route_map,bench_failover_cycles,1191
+lfe_route_map,bench_failover_four_cycles,1066
+lfe_route_map,bench_power_from_ns,20593
+lfe_route_map,bench_power_to_ns,29573
 lfe_route_map,cell_area_um2,3173.92
 lfe_route_map,core_area_um2,9786.56
 lfe_route_map,die_area_um2,10218.6
@@ -12,17 +13,18 @@ lfe_route_map,excepted_endpoints,0
 lfe_route_map,exceptions,2
 lfe_route_map,hold_slack_ns,0.006219
 lfe_route_map,period_ns,0.94118
-lfe_route_map,power_mw,24.6616
+lfe_route_map,power_mw,24.6692
 lfe_route_map,setup_slack_ns,0.027516
 lfe_route_map,synth_cells,17854
 lfe_route_map,timed_endpoints,20350
 lfe_route_map,wire_length_um,151217
-lfe_slice,bench_cycles,21911
+lfe_slice,bench_cycles,35078
 lfe_slice,bench_dense_block_cycles,128
-lfe_slice,bench_deq_failover_cycles,1375
-lfe_slice,bench_failover_cycles,1066
-lfe_slice,bench_power_from_ns,9087
-lfe_slice,bench_power_to_ns,17168
+lfe_slice,bench_deq_failover_cycles,1370
+lfe_slice,bench_failover_cycles,1191
+lfe_slice,bench_failover_four_cycles,1066
+lfe_slice,bench_power_from_ns,20593
+lfe_slice,bench_power_to_ns,29573
 lfe_slice,cell_area_um2,4309.67
 lfe_slice,core_area_um2,17983.1
 lfe_slice,die_area_um2,18602.7
@@ -30,11 +32,31 @@ lfe_slice,excepted_endpoints,0
 lfe_slice,exceptions,2
 lfe_slice,hold_slack_ns,0.007102
 lfe_slice,period_ns,0.94118
-lfe_slice,power_mw,34.3705
+lfe_slice,power_mw,34.1238
 lfe_slice,setup_slack_ns,0.048241
 lfe_slice,synth_cells,21219
 lfe_slice,timed_endpoints,25486
 lfe_slice,wire_length_um,326373
+lfe_slice_eco,bench_cycles,36885
+lfe_slice_eco,bench_dense_block_cycles,128
+lfe_slice_eco,bench_deq_failover_cycles,1364
+lfe_slice_eco,bench_failover_cycles,1191
+lfe_slice_eco,bench_failover_four_cycles,1066
+lfe_slice_eco,bench_power_from_ns,20593
+lfe_slice_eco,bench_power_to_ns,31277
+lfe_slice_eco,cell_area_um2,4324.56
+lfe_slice_eco,core_area_um2,17983.1
+lfe_slice_eco,die_area_um2,18602.7
+lfe_slice_eco,eco_cells,147
+lfe_slice_eco,excepted_endpoints,0
+lfe_slice_eco,exceptions,2
+lfe_slice_eco,hold_slack_ns,0.007387
+lfe_slice_eco,period_ns,0.94118
+lfe_slice_eco,power_mw,34.3151
+lfe_slice_eco,setup_slack_ns,0.041302
+lfe_slice_eco,synth_cells,21296
+lfe_slice_eco,timed_endpoints,25484
+lfe_slice_eco,wire_length_um,339274
 lfe_top,bench_cycles,21911
 lfe_top,bench_dense_block_cycles,128
 lfe_top,bench_deq_failover_cycles,1375
