@@ -84,8 +84,9 @@ ci:
 
 # Both revisions from a clean checkout: every level to GDS, the ECO on the routed base slice, the
 # hand-off views of both, then the sign-off command on every configuration, the partitions and
-# the ECO slice side by side and then the two tops, since a top's run reads its partitions', and
-# the own checks on both revisions. Every step runs, and the target fails if any of them failed.
+# the ECO slice side by side and then the two tops, since a top's run reads its partitions', the
+# own checks on both revisions, and the comparison of the ECO slice's nets with the base's.
+# Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, so runs side by side
 # start SIGNOFF_STAGGER seconds apart and never write it at once.
 SIGNOFF_JOBS ?= 6
@@ -114,6 +115,8 @@ signoff:
 	tail -1 build/own_checks.log; \
 	$(MAKE) -k own-checks REVISION=eco > build/own_checks_eco.log 2>&1 || failed="$$failed own-checks-eco"; \
 	tail -1 build/own_checks_eco.log | sed "s/^/eco: /"; \
+	$(MAKE) check-eco-nets > build/eco_nets.log 2>&1 || failed="$$failed check-eco-nets"; \
+	tail -1 build/eco_nets.log; \
 	echo "make signoff failed:$${failed:- none}"; test -z "$$failed"
 
 # placement, routing and hand-off

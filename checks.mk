@@ -149,6 +149,15 @@ check-clock-bad:
 	! python3 scripts/check_clock.py --corner slow --top $(CLOCK_BAD)/lfe_top.txt \
 		--partition $(foreach level,$(PARTITION_LEVELS),$(level)=$(CLOCK_BAD)/$(level).txt)
 
+# the ECO's nets against the base, where only new and reconnected nets may be routed anew
+ECO_NETS_BAD = tests/cases/eco_nets_bad
+.PHONY: check-eco-nets check-eco-nets-bad
+check-eco-nets: $(FLOW_BUILD)/lfe_slice_eco/base.def $(FLOW_BUILD)/lfe_slice_eco/6_final.def
+	python3 scripts/eco_net_diff.py $^
+
+check-eco-nets-bad:
+	! python3 scripts/eco_net_diff.py $(ECO_NETS_BAD)/base.def $(ECO_NETS_BAD)/eco.def
+
 # every check above on the latest stage, then the floorplan check, which holds utilization and channels
 OWN_CHECKS = scan-sim xcheck flat-timing check-vt check-clock check-floorplan
 .PHONY: own-checks own-checks-bad
@@ -157,4 +166,4 @@ own-checks:
 		echo "== $$check"; $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
 
-own-checks-bad: scan-sim-bad xcheck-bad flat-timing-bad check-vt-bad check-clock-bad
+own-checks-bad: scan-sim-bad xcheck-bad flat-timing-bad check-vt-bad check-clock-bad check-eco-nets-bad
