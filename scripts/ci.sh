@@ -43,6 +43,7 @@ step lint make lint
 step gpl_slice make gpl-slice
 step floorplan_slice make check-floorplan-gpl
 step floorplan_bad_case make check-floorplan-bad
+step eco_nets_bad_case make check-eco-nets-bad
 gpl_netlist=build/flow/lfe_slice/results/asap7/lfe_slice/base/3_3_place_gp.v
 step equivalence_slice make "$gpl_netlist" eq-slice NETLIST="$gpl_netlist"
 step early_slice make early-def-lfe_slice
