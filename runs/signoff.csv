@@ -57,12 +57,13 @@ lfe_slice_eco,setup_slack_ns,0.041302
 lfe_slice_eco,synth_cells,21296
 lfe_slice_eco,timed_endpoints,25484
 lfe_slice_eco,wire_length_um,339274
-lfe_top,bench_cycles,21911
+lfe_top,bench_cycles,35078
 lfe_top,bench_dense_block_cycles,128
-lfe_top,bench_deq_failover_cycles,1375
-lfe_top,bench_failover_cycles,1066
-lfe_top,bench_power_from_ns,9087
-lfe_top,bench_power_to_ns,17168
+lfe_top,bench_deq_failover_cycles,1370
+lfe_top,bench_failover_cycles,1191
+lfe_top,bench_failover_four_cycles,1066
+lfe_top,bench_power_from_ns,20593
+lfe_top,bench_power_to_ns,29573
 lfe_top,cell_area_um2,2551.15
 lfe_top,core_area_um2,141955
 lfe_top,die_area_um2,143607
@@ -71,7 +72,7 @@ lfe_top,exceptions,11
 lfe_top,hold_slack_ns,0.013302
 lfe_top,max_delays_ns,0.94118
 lfe_top,period_ns,0.94118
-lfe_top,power_mw,164.867
+lfe_top,power_mw,163.872
 lfe_top,setup_slack_ns,0.010038
 lfe_top,synth_cells,6935
 lfe_top,timed_endpoints,17903
