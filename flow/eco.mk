@@ -41,7 +41,7 @@ $(ECO_SLICE)/edits.txt: $(call results,lfe_slice)/6_final.v $(ECO_NETLIST) $(PRO
 
 # the edits placed beside R, stitched, repaired, routed and filled
 $(call eco_results,lfe_slice)/6_1_fill.odb: $(call eco_results,lfe_slice)/base.odb $(ECO_SLICE)/edits.txt \
-		$(FLOW_MK_DIR)/scripts/eco_patch.tcl
+		$(addprefix $(FLOW_MK_DIR)/scripts/,eco_patch.tcl eco_route_changed.tcl eco_wires.tcl)
 	$(call orfs_eco,lfe_slice) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
 		ECO_EDITS=$(ECO_SLICE)/edits.txt
 

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/eco_wires.tcl
 load_design base.odb base.sdc
 set ::clock_tree_built 1
 source $::env(LFE_SDC)
@@ -447,6 +448,8 @@ proc make_room {insts} {
   puts "eco: $removed fill cells taken out"
 }
 
+# New cells keep a free site on either side. Under the held wiring they would otherwise ask for
+# more M2 tracks beside R than there are, and their route would not close.
 proc place_new {} {
   set new [dict create]
   foreach inst $::added {
@@ -459,13 +462,19 @@ proc place_new {} {
       lappend held $inst
     }
   }
+  set cells [get_cells [lmap inst $::added {$inst getName}]]
+  set_placement_padding -instances $cells -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 }
-# routes of the nets whose pins changed
+# Routes of the nets whose pins changed. A scratch session reads the patched DEF, holds every
+# other net as special wiring and routes these alone; their new wiring is then copied back, so
+# that no other wire of the database is ever rerouted.
 proc reroute {} {
+  set names {}
   foreach net [lsort -unique $::touched] {
     if {[catch {$net getName}]} {
       continue
@@ -474,12 +483,85 @@ proc reroute {} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend names [$net getName]
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  incr ::reroutes
+  set stem $::env(RESULTS_DIR)/eco_route_$::reroutes
+  set handle [open $stem.nets w]
+  puts $handle [join $names \n]
+  close $handle
+  set ::env(ECO_PATCHED_DEF) $stem.patched.def
+  set ::env(ECO_CHANGED_NETS) $stem.nets
+  set ::env(ECO_ROUTED_DEF) $stem.routed.def
+
+  # Held wiring over a new cell can leave one of its pins without access (DRT-0073), walled in
+  # (DRT-9911), or too few tracks for its pins' wires. Such a cell is placed again on the nearest
+  # other free site, and the route is tried again.
+  for {set attempt 1} {1} {incr attempt} {
+    write_def $stem.patched.def
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(FLOW_DIR)/scripts/eco_route_changed.tcl |& tee $stem.log >@ stdout 2>@ stderr} message]
+    if {!$failed} {
+      break
+    }
+    set handle [open $stem.log]
+    set log [read $handle]
+    close $handle
+    set blocked [lmap {line name} [regexp -all -inline -line {No access point for (\S+)/[^/\s]+ \(} $log] {set name}]
+    foreach {line pins} [regexp -all -inline -line {pins are walled in by [^:]*: (.*)$} $log] {
+      foreach pin [split [string map {, " "} $pins]] {
+        if {[regexp {^(.+)/[^/]+$} $pin -> name]} {
+          lappend blocked $name
+        }
+      }
+    }
+    foreach {line names} [regexp -all -inline -line {^eco: cells under violations: (.*)$} $log] {
+      lappend blocked {*}$names
+    }
+    set blocked [lmap name [lsort -unique $blocked] {
+      set inst [find_inst $name]
+      expr {$inst ne "NULL" && [is_added $inst] ? $name : [continue]}
+    }]
+    if {[llength $blocked] == 0 || $attempt >= 20} {
+      error "eco: scratch route failed: $message"
+    }
+    move_new_cells $blocked
+  }
+  foreach holder $::holders {
+    odb::dbInst_destroy $holder
+  }
+  set ::holders {}
+
+  set routes [def_routes $stem.routed.def]
+  foreach name $names {
+    if {![dict exists $routes $name]} {
+      error "eco: $name is missing from the routed DEF"
+    }
+    encode_routes [$::block findNet $name] [dict get $routes $name]
+  }
+  puts "eco: wiring of [llength $names] nets taken from the scratch route"
   extract
   global_route -start_incremental
 }
+set reroutes 0
+
+# Each site that was tried keeps a locked copy of the cell until the route passes, so that no
+# cell returns to it.
+proc move_new_cells {names} {
+  foreach name $names {
+    set inst [find_inst $name]
+    set holder [odb::dbInst_create $::block [$inst getMaster] eco_holder_[llength $::holders]]
+    $holder setOrient [$inst getOrient]
+    $holder setLocation {*}[$inst getLocation]
+    $holder setPlacementStatus LOCKED
+    lappend ::holders $holder
+  }
+  place_new
+  puts "eco: [llength $names] new cells placed again: [join $names]"
+}
+set holders {}
 
 # cells that a step added join the new ones, and their nets the rerouted ones
 proc take_new {} {
