@@ -517,8 +517,8 @@ proc reroute {} {
         }
       }
     }
-    foreach {line names} [regexp -all -inline -line {^eco: cells under violations: (.*)$} $log] {
-      lappend blocked {*}$names
+    foreach {line cells} [regexp -all -inline -line {^eco: cells under violations: (.*)$} $log] {
+      lappend blocked {*}$cells
     }
     set blocked [lmap name [lsort -unique $blocked] {
       set inst [find_inst $name]
