@@ -14,13 +14,46 @@ the whole base DEF into the base database, written out again, gives the base's D
 Result
 ------
 
-The first route, of 402 nets with 27,705 held, closed with no violation at the 15th try, after
-about 18 minutes at 4 threads. Its wiring spliced into the patched DEF and compared with the base
-by ``scripts/eco_net_diff.py`` gives 403 nets routed differently (145 new, 1 removed, 257
-reconnected) and no held net rerouted, the clock nets among them. The stage then stopped while
-reading the wiring back, on a variable that the retry loop had overwritten; that is mended.
-The repair and the second route after it, the final database and the sign-off checks had not
-been run when this record was written.
+The first route, of 402 nets with 27,705 held, closed with no violation at the 15th try. The
+repair then isolated four base nets from their new loads, and the second route, of 406 nets,
+closed at its first try. ``make eco-slice`` took 16 min 22 s at 4 threads, against under two
+minutes for eco-01, and most of it went to the tries of the first route.
+
+``scripts/eco_net_diff.py`` on the base DEF and the ECO's ``6_final.def``::
+
+   nets: base 27965, eco 28113
+   new 149, removed 1, reconnected and rerouted 257
+   held 27707, of which rerouted 0
+   nets whose routing differs: 407
+   PASS: only new and reconnected nets differ
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-01
+     - eco-02
+   * - cells added
+     - 147
+     - 149
+   * - base nets isolated from new loads
+     - 1
+     - 4
+   * - nets routed differently
+     - 1,946
+     - 407
+   * - held nets rerouted, clock nets among them
+     - 1,541
+     - 0
+   * - setup after the first route, the stage's own extraction
+     - -7.8 ps
+     - -52.8 ps
+   * - setup and hold after repair, the stage's own extraction
+     - +18.8 ps, +7.9 ps
+     - -0.1 ps, +8.4 ps
+
+New cells that were placed again sit further from their loads, so the first route left setup
+worse than eco-01's and the repair ended just short of zero.
 
 The held wires leave the new OA21x2 cells beside R short of M2 tracks. First some pins have
 no access at all::
@@ -88,10 +121,27 @@ the two nets meet inside the cell.
 A try that routes takes one to three minutes at 4 threads, and one that stops at pin access
 about 40 s.
 
+Sign-off
+--------
+
+``signoff run signoff/lfe_slice_eco.toml -j 4 --only frozen,equiv,placement,routing,slack,clocks,electrical,goals``::
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst eco_gate_115/A2 0.3232 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+
+Setup at SS in func mode is +24.6 ps (``u_deq_port.p_mask[110]`` to ``u_list.entry_valid[12]``),
+against +41.3 ps for eco-01, and hold at FF is +6.5 ps, against +7.4 ps. eco_gate_115 is one of
+the cells that the tries placed again. DRC and LVS were not run.
+
 Open
 ----
 
-The placement of the new cells beside R is the cause of the tries. Under the held wiring their
-M2 pin access needs sites where the held M2 tracks above are free, and the stage finds them
-one failed route at a time, which costs most of the stage's time. ``scripts/eco_net_diff.py`` (``make check-eco-nets``) gives the count
-of rerouted nets once a layout is written. It fails on eco-01 with 1,541 held nets rerouted.
+The placement of the new cells beside R causes the tries. Under the held wiring their M2 pin
+access needs sites where the held M2 tracks above are free, and the stage finds them one failed
+route at a time. The slew miss at eco_gate_115/A2 is open. ``make check-eco-nets`` fails on eco-01 with 1,541 held nets rerouted and
+passes on eco-02.
