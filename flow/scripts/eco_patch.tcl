@@ -100,6 +100,7 @@ proc scan_successor {inst} {
 define_process_corner -ext_model_index 0 X
 extract
 report_slack before
+set base_setup [sta::format_time [sta::worst_slack_cmd max] 3]
 
 global_route -start_incremental
 
@@ -448,8 +449,10 @@ proc make_room {insts} {
   puts "eco: $removed fill cells taken out"
 }
 
-# New cells keep a free site on either side. Under the held wiring they would otherwise ask for
-# more M2 tracks beside R than there are, and their route would not close.
+# Under held wiring (ECO_WIRING=held) new cells keep a free site on either side, since they would
+# otherwise ask for more M2 tracks beside R than there are, and their route would not close.
+set held_wiring [expr {[info exists ::env(ECO_WIRING)] && $::env(ECO_WIRING) eq "held"}]
+
 proc place_new {} {
   set new [dict create]
   foreach inst $::added {
@@ -462,17 +465,19 @@ proc place_new {} {
       lappend held $inst
     }
   }
-  set cells [get_cells [lmap inst $::added {$inst getName}]]
-  set_placement_padding -instances $cells -left 1 -right 1
-  detailed_placement
-  set_placement_padding -instances $cells -left 0 -right 0
+  if {$::held_wiring} {
+    set cells [get_cells [lmap inst $::added {$inst getName}]]
+    set_placement_padding -instances $cells -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+  } else {
+    detailed_placement
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 }
-# Routes of the nets whose pins changed. A scratch session reads the patched DEF, holds every
-# other net as special wiring and routes these alone; their new wiring is then copied back, so
-# that no other wire of the database is ever rerouted.
+# routes of the nets whose pins changed
 proc reroute {} {
   set names {}
   foreach net [lsort -unique $::touched] {
@@ -486,7 +491,19 @@ proc reroute {} {
     lappend names [$net getName]
   }
   global_route -end_incremental
+  if {$::held_wiring} {
+    route_held $names
+  } else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  extract
+  global_route -start_incremental
+}
 
+# A scratch session reads the patched DEF, holds every other net as special wiring and routes
+# the named nets alone. Their new wiring is then copied back, so that no other wire of the
+# database is ever rerouted.
+proc route_held {names} {
   incr ::reroutes
   set stem $::env(RESULTS_DIR)/eco_route_$::reroutes
   set handle [open $stem.nets w]
@@ -542,8 +559,6 @@ proc reroute {} {
     encode_routes [$::block findNet $name] [dict get $routes $name]
   }
   puts "eco: wiring of [llength $names] nets taken from the scratch route"
-  extract
-  global_route -start_incremental
 }
 set reroutes 0
 
@@ -651,39 +666,66 @@ reroute
 report_slack routed
 
 # A base net that misses setup once new cells load it gives those loads a buffer of their own
-# beside its driver, so that the base path sees about the load it had before.
-set new_loads [dict create]
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict lappend new_loads $net "[$inst getName]/[[$iterm getMTerm] getName]"
+# beside its driver, so that the base path sees about the load it had before. Under held wiring
+# the new branches detour, so a net is isolated as soon as its driver has less slack than the
+# base's worst path, or one of its pins is over its slew limit.
+proc isolate_new_loads {} {
+  set floor 0
+  set steep [dict create]
+  if {$::held_wiring} {
+    set floor $::base_setup
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+        dict set steep $pin 1
+      }
     }
   }
+  set new_loads [dict create]
+  foreach inst $::added {
+    if {[string match eco_isolation_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict lappend new_loads $net "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set count 0
+  dict for {net pins} $new_loads {
+    set driver {}
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[dict exists $steep "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]} {
+        set over 1
+      }
+    }
+    if {$driver eq {} || [is_added [$driver getInst]]} {
+      continue
+    }
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $driver_pin slack_max] >= $floor && !$over} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    incr ::isolated
+    incr count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+      -buffer_name eco_isolation_$::isolated -net_name eco_isolation_$::isolated
+    lappend ::touched $net
+  }
+  puts "eco: $count base nets isolated from their new loads"
+  return $count
 }
 set isolated 0
-dict for {net pins} $new_loads {
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq {} || [is_added [$driver getInst]]} {
-    continue
-  }
-  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  if {[get_property $driver_pin slack_max] >= 0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  incr isolated
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name eco_isolation_$isolated -net_name eco_isolation_$isolated
-  lappend touched $net
-}
-puts "eco: $isolated base nets isolated from their new loads"
+isolate_new_loads
 take_new
 
 hold_base
@@ -693,6 +735,15 @@ take_new
 release_base
 reroute
 report_slack repaired
+
+# each route under held wiring can lengthen other new branches, so isolation is checked again
+if {$held_wiring} {
+  for {set round 1} {$round <= 3 && [isolate_new_loads] > 0} {incr round} {
+    take_new
+    reroute
+    report_slack "isolated ($round)"
+  }
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
