@@ -351,3 +351,27 @@ derate, so every figure that crosses a bank is an estimate.
      - 49.4 / 56
      - 96.77 x 192.24
      - `<eco-01.rst>`_
+   * - eco-02
+     - ECO slice, held wiring
+     - 6_final
+     - +24.6
+     - 0
+     - +6.5
+     - not judged
+     - not run
+     - 27,166 placed (149 added)
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<eco-02.rst>`_
+   * - eco-03
+     - ECO slice, held wiring
+     - 6_final
+     - +41.0
+     - 0
+     - +6.8
+     - not judged
+     - 0 (40 of 200 windows)
+     - 27,181 placed (164 added)
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<eco-03.rst>`_
