@@ -333,3 +333,91 @@ What was not run
 
 The ECO revision's testbench, which its patch derives from this one, was not run with these
 cases. No other seed of the mutant draw was run.
+
+Survivors of the ECO revision
+-----------------------------
+
+The release run of the ECO revision's slice (``signoff run signoff/lfe_slice_eco.toml``, every
+check passing) draws its mutants from the patched RTL and runs the twelve runs of the testbench of
+commit 6302c75 with the ECO testbench patch of commit 5ae7083.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - testbench
+     - draw of 30 (85% needed)
+     - control draw of 20 (70% needed)
+     - lines, branches
+   * - slice, ECO revision
+     - 6302c75 and the patch of 5ae7083
+     - 26
+     - 16
+     - 98.3%, 98.3%
+
+Survivors 6, 21, 96, 101 and 103 are the base's survivors 6, 23, 97, 103 and 106 under new
+numbers, on lines that the ECO patch does not touch (103 inverts bit 5 of the pointer's reset
+value, which gives the 1,056 of 106), and the arguments given for them under Remaining survivors
+hold unchanged.
+
+Survivors 2, 10 and 107 are new. The base testbench catches their counterparts through stale
+reads, which the ECO revision no longer has. None of the three is equivalent. Each changes only
+the cycle in which something happens, never which copies are returned, and the ECO testbench
+checks none of those cycles.
+
+Slice mutant 2 (``lfe_slice_sweep.sv:289``, ``window_open`` in place of ``~window_open`` in
+``enq_wait``) moves the wait for a read of the enqueue's cell at the bank from after
+``plan_close`` into the move window. In the base revision that wait keeps an enqueue accepted
+after ``plan_close`` away from a re-read that a dequeue of the new cell could make stale (MC9). In
+the ECO revision it guards nothing. A read at the bank pins reads its row at the next edge, and an
+enqueue granted in that cycle writes one edge later and leaves the read data as it is. A dequeue
+that hits the read only clears its own mask from it, and the read takes no slot. Inside the window
+the added wait holds an enqueue for at most two cycles. It is then classified as before, because
+the pointer has already passed its cell and a re-read of the cell leaves its slot when it is
+issued. While the enqueue waits it makes no claim on a list credit, so the pointer can read on in
+a cycle in which it would have paused for it. The mutant therefore changes the readies and the
+cycles of later copies. The O4 part of ``enq_window`` already meets this: the enqueue of slice 0
+cell 13 finds no credit in cycles 8082 and 8083 while the read of its cell is at the bank. The ECO
+revision holds the pointer in 8083 for that credit and the mutant does not, so the sweep runs a
+cycle ahead and the readies of slice 0 differ from cycle 8087 on. The clearest case is the MC9
+sequence of ``enq_window`` (Dn accepted in n, E2 in n + 5 as the re-read of slice 0 cell 195 is
+issued, D2 in n + 6). The ECO revision holds E2 in n + 6 and n + 7 and grants it in n + 8, so
+``qm0_enq_ready`` is low in n + 7 and n + 8, and
+``qm0_deq_ready`` is low in n + 8 and n + 9 while D2 waits behind E2. The mutant grants E2 in
+n + 6 and both readies stay high. The re-read returns the empty row either way and gives no copy.
+An offset check of those readies, beside the three that the sequence makes on the acceptance of
+Dn, E2 and D2, would catch the mutant.
+
+Slice mutant 10 (``lfe_slice_read.sv:48``, ``r_sweep`` stuck at 0) no longer marks a read in R
+as a sweep read. With ``r_stale`` held low, ``r_sweep`` reaches only the term of ``sweep_done``
+that waits for a sweep read in R. The mutant therefore raises ``sweep_done`` one cycle early,
+while the pointer's last read is still in R, which breaks the slice's rule for ``sweep_done`` by
+that cycle. The entry enters the list in the next cycle, long before any route beat, so no copy
+changes. The top sees the change when slice 0 is the last slice to finish its sweep, and then
+closes the enqueue ports, offers the route beats and closes the move window one cycle early.
+``hit_last_read`` in ``deq_collide`` is such a case. Counting from the cycle r in which one copy
+frees the credit, the read of cell 1023 is issued in r + 1 and hit by the dequeue accepted in
+r + 2. The ECO revision raises ``sweep_done`` in r + 6, drops the enqueue readies of all four
+slices in r + 9 and offers the route beat in r + 17, and the mutant does each one cycle earlier.
+The case only bounds the route beat to 60 cycles. An offset check of r + 9 or r + 17 would catch
+the mutant.
+
+Slice mutant 107 (``lfe_slice_sweep.sv:287``, ``sw_cell == enq_cell`` inverted in
+``in_flight``) acts only after ``plan_close``, through the same wait as mutant 2. It drops the wait
+while the read of the enqueue's own cell is in the macro and adds one while a read of any other
+cell is there. By the argument given for mutant 2 neither changes a copy, and the added wait ends
+once the re-read slots have drained, because no slot is filled after ``plan_close``. In the MC9
+sequence the mutant grants E2 in n + 7, so ``qm0_enq_ready`` is low in n + 7 only and
+``qm0_deq_ready`` in n + 8 only. The offset check proposed for mutant 2 would catch it as well.
+Note that such checks pin the cycles of a wait that the ECO revision keeps from the base but no
+longer needs.
+
+Each of the three mutants was applied by hand to slice 0 alone in a private copy of the patched
+RTL. The twelve runs of the ECO testbench were run on each and on the unmutated revision with the
+simulator command of the bench check, with a trace of the top's QM and route ports in every cycle.
+Under each mutant all twelve runs pass, as in the release run. The port traces differ from the
+revision's in 11 runs for mutant 2, in 10 for mutant 10 and in one for mutant 107 (``enq_window``,
+two cycles). The cycles given above come from these runs (E2 accepted in cycle 19351 of
+``enq_window``, r = 15473 in ``deq_collide``). That no copy can differ in any other run is argued
+from the RTL and was not proved. The proposed checks were neither written nor run, and the
+testbench is unchanged. The top's configuration of the ECO revision was not examined.
