@@ -314,7 +314,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 29,168
      - 49.4 / 56
      - 96.77 x 192.24
-     - `<route-03.rst>`_, `<signoff-02.rst>`_
+     - `<route-03.rst>`_, `<signoff-02.rst>`_, `<signoff-03.rst>`_
    * - route-03
      - route map unit
      - 6_final
@@ -326,7 +326,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 21,859
      - 51.4 / 58
      - 100.66 x 101.52
-     - `<route-03.rst>`_, `<signoff-02.rst>`_
+     - `<route-03.rst>`_, `<signoff-02.rst>`_, `<signoff-03.rst>`_
    * - route-03
      - top
      - 6_final
@@ -338,7 +338,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 31,626
      - n/a / 62
      - 443.23 x 324.00
-     - `<route-03.rst>`_, `<signoff-02.rst>`_
+     - `<route-03.rst>`_, `<signoff-02.rst>`_, `<signoff-03.rst>`_
    * - eco-01
      - ECO slice
      - 6_final
@@ -350,7 +350,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 27,164 placed (147 added)
      - 49.4 / 56
      - 96.77 x 192.24
-     - `<eco-01.rst>`_
+     - `<eco-01.rst>`_, `<signoff-03.rst>`_
    * - eco-02
      - ECO slice, held wiring
      - 6_final

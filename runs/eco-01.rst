@@ -127,3 +127,14 @@ The top's routed AHB registers are scan flops with a synchronous reset, so durin
 the AHB outputs show shifted values, and the monitor's other AHB checks still judge them.
 That miss stays open: the ECO revision is not signed off, and neither whole run has been
 repeated with the fixed bench.
+
+Third fix and release
+---------------------
+
+The monitor now judges the AHB outputs with no transfer in their data phase again only from
+the second edge of ``rst_n`` after a shift, as it does for the AHB outputs in reset (ECO
+testbench patch of commit 5ae7083). The case also left out the base's check that the copies
+came out of order, since the ECO keeps hit reads in order. With it, ``--only
+lock,design,bench,gatesim`` passed at both ECO configurations (24 of 24 gate-level runs each),
+and the whole release runs of signoff-03 gave SIGNOFF PASS at ``lfe_slice_eco`` and
+``lfe_top_eco`` on this layout.
