@@ -2,8 +2,8 @@
 REVISION ?= base
 ifeq ($(REVISION),eco)
 CHECKS := build/checks/eco
-check_results = $(if $(filter lfe_slice,$(1)),$(ECO_BUILD)/lfe_slice_eco/results/asap7/lfe_slice/eco,$(call results,$(1)))
-check_views = $(if $(filter lfe_slice,$(1)),$(ECO_BUILD)/lfe_slice_eco,$(FLOW_BUILD)/$(1))
+check_results = $(if $(filter lfe_slice,$(1)),$(FLOW_BUILD)/lfe_slice_eco/results/asap7/lfe_slice/eco,$(call results,$(1)))
+check_views = $(if $(filter lfe_slice,$(1)),$(FLOW_BUILD)/lfe_slice_eco,$(FLOW_BUILD)/$(1))
 check_rtl = $(ECO_RTL_ALL) $(ECO_RTL_MODELS)
 else
 CHECKS := build/checks
@@ -152,7 +152,7 @@ check-clock-bad:
 # the ECO's nets against the base, where only new and reconnected nets may be routed anew
 ECO_NETS_BAD = tests/cases/eco_nets_bad
 .PHONY: check-eco-nets check-eco-nets-bad
-check-eco-nets: $(ECO_BUILD)/lfe_slice_eco/base.def $(ECO_BUILD)/lfe_slice_eco/6_final.def
+check-eco-nets: $(FLOW_BUILD)/lfe_slice_eco/base.def $(FLOW_BUILD)/lfe_slice_eco/6_final.def
 	python3 scripts/eco_net_diff.py $^
 
 check-eco-nets-bad:

@@ -1,10 +1,10 @@
 ECO_NETLIST ?= $(SYNTH_NAME)/lfe_slice_eco/lfe_slice.v
 ECO_CORES ?= 4
-ECO_SLICE = $(ECO_BUILD)/lfe_slice_eco
-ECO_TOP = $(ECO_BUILD)/lfe_top_eco
-eco_results = $(ECO_BUILD)/$(1)_eco/results/asap7/$(1)/eco
+ECO_SLICE = $(FLOW_BUILD)/lfe_slice_eco
+ECO_TOP = $(FLOW_BUILD)/lfe_top_eco
+eco_results = $(FLOW_BUILD)/$(1)_eco/results/asap7/$(1)/eco
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk WORK_HOME=$(ECO_BUILD)/$(1)_eco FLOW_VARIANT=eco \
+	DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)_eco FLOW_VARIANT=eco \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(ECO_CORES)
 
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -43,7 +43,7 @@ $(ECO_SLICE)/edits.txt: $(call results,lfe_slice)/6_final.v $(ECO_NETLIST) $(PRO
 $(call eco_results,lfe_slice)/6_1_fill.odb: $(call eco_results,lfe_slice)/base.odb $(ECO_SLICE)/edits.txt \
 		$(addprefix $(FLOW_MK_DIR)/scripts/,eco_patch.tcl eco_route_changed.tcl eco_wires.tcl)
 	$(call orfs_eco,lfe_slice) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
-		ECO_EDITS=$(ECO_SLICE)/edits.txt ECO_WIRING=$(ECO_WIRING)
+		ECO_EDITS=$(ECO_SLICE)/edits.txt
 
 # final database, netlist, extraction and GDS as the flow writes them
 $(call eco_results,lfe_slice)/6_final.odb: $(call eco_results,lfe_slice)/6_1_fill.odb

@@ -3,11 +3,6 @@ PROJECT_DIR ?= $(abspath $(FLOW_MK_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 SYNTH_ROOT ?= $(PROJECT_DIR)/build/synth
 
-# ECO_WIRING=held routes the ECO's touched nets alone under the wiring of every other net, and
-# builds its ECO levels in a folder of their own
-ECO_WIRING ?= incremental
-ECO_BUILD := $(if $(filter held,$(ECO_WIRING)),$(FLOW_BUILD)/held,$(FLOW_BUILD))
-
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 6
 PYTHON ?= python3

@@ -449,9 +449,8 @@ proc make_room {insts} {
   puts "eco: $removed fill cells taken out"
 }
 
-# Under held wiring (ECO_WIRING=held) new cells keep a free site on either side, since they would
-# otherwise ask for more M2 tracks beside R than there are, and their route would not close.
-set held_wiring [expr {[info exists ::env(ECO_WIRING)] && $::env(ECO_WIRING) eq "held"}]
+# New cells keep a free site on either side, since under held wiring they would otherwise ask
+# for more M2 tracks beside R than there are, and their route would not close.
 
 proc place_new {} {
   set new [dict create]
@@ -465,14 +464,10 @@ proc place_new {} {
       lappend held $inst
     }
   }
-  if {$::held_wiring} {
-    set cells [get_cells [lmap inst $::added {$inst getName}]]
-    set_placement_padding -instances $cells -left 1 -right 1
-    detailed_placement
-    set_placement_padding -instances $cells -left 0 -right 0
-  } else {
-    detailed_placement
-  }
+  set cells [get_cells [lmap inst $::added {$inst getName}]]
+  set_placement_padding -instances $cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -491,11 +486,7 @@ proc reroute {} {
     lappend names [$net getName]
   }
   global_route -end_incremental
-  if {$::held_wiring} {
-    route_held $names
-  } else {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  }
+  route_held $names
   extract
   global_route -start_incremental
 }
@@ -670,16 +661,13 @@ report_slack routed
 # the new branches detour, so a net is isolated as soon as its driver has less slack than the
 # base's worst path, or one of its pins is over its slew limit.
 proc isolate_new_loads {} {
-  set floor 0
+  set floor $::base_setup
   set steep [dict create]
-  if {$::held_wiring} {
-    set floor $::base_setup
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    foreach line [split [sta::redirect_string_end] \n] {
-      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-        dict set steep $pin 1
-      }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      dict set steep $pin 1
     }
   }
   set new_loads [dict create]
@@ -737,12 +725,10 @@ reroute
 report_slack repaired
 
 # each route under held wiring can lengthen other new branches, so isolation is checked again
-if {$held_wiring} {
-  for {set round 1} {$round <= 3 && [isolate_new_loads] > 0} {incr round} {
-    take_new
-    reroute
-    report_slack "isolated ($round)"
-  }
+for {set round 1} {$round <= 3 && [isolate_new_loads] > 0} {incr round} {
+  take_new
+  reroute
+  report_slack "isolated ($round)"
 }
 
 # fill and supplies
