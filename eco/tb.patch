@@ -28,7 +28,7 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1488,30 +1491,376 @@
+@@ -1488,30 +1491,469 @@
        offset_check($sformatf("stale-read dequeue of slice 0 cell %0d accepted", next + i), cycle, resume + 2 + i);
      end
  
@@ -75,6 +75,33 @@
 +  always @(ret_count[0]) begin
 +    ret_order.push_back(last_ret_cell[0]);
 +  end
++
++  // readies and route valid as the monitor samples them, for the ECO offset checks
++  bit [NUM_SLICES-1:0] enq_ready_seen [128];
++  bit [NUM_SLICES-1:0] deq_ready_seen [128];
++  bit route_valid_seen [128];
++
++  always @(cycle) begin
++    enq_ready_seen[cycle % 128] = enq_ready;
++    deq_ready_seen[cycle % 128] = deq_ready;
++    route_valid_seen[cycle % 128] = route_valid;
++  end
++
++  // slice 0's enq or deq ready in cycles from, from + 1 and so on, against the bits the case assumes
++  function automatic void ready_check(string what, bit enq, longint from, string assumed);
++    string seen;
++    seen = "";
++    for (int i = 0; i < assumed.len(); i++) begin
++      if (from + i > cycle || from + i < cycle - 120) begin
++        fail($sformatf("%s: cycle %0d was not sampled", what, from + i));
++      end
++      seen = {seen, (enq ? enq_ready_seen[(from + i) % 128][0] : deq_ready_seen[(from + i) % 128][0]) ? "1" : "0"};
++    end
++    if (seen != assumed) begin
++      fail($sformatf("%s: slice 0 %s_ready in cycles %0d to %0d was %s, where the case assumes %s", what,
++                     enq ? "enq" : "deq", from, from + assumed.len() - 1, seen, assumed));
++    end
++  endfunction
 +
 +  task automatic park_pointer(output int next);
 +    ret_mode[0] = READY_LOW;
@@ -247,6 +274,8 @@
 +    int next;
 +    longint resume;
 +    longint start;
++    longint closed;
++    longint offered;
 +    park_pointer(next);
 +    while (next < NUM_CELLS - 1) begin
 +      release_pointer(resume, 1'b1);
@@ -259,6 +288,8 @@
 +    for (int i = 0; i < HOLD; i++) begin
 +      deq_queue[0].push_back(item(next, unowed(0, next)));
 +    end
++    await_dequeue(0);
++    offset_check("last-read hit dequeue accepted", cycle, resume + 2);
 +    start = cycle;
 +    while (!route_valid) begin
 +      @(posedge clk);
@@ -266,6 +297,22 @@
 +        fail("no route beat within 60 cycles of a hit on the last sweep read");
 +      end
 +    end
++    wait_cycles(2);
++
++    // slice 0 sweeps last, so sweep_done of its last read in r + 6 closes the ports in r + 9 and offers
++    // the route beat in r + 17
++    closed = -1;
++    offered = -1;
++    for (longint c = cycle - 1; c > resume + 2; c--) begin
++      if (enq_ready_seen[c % 128] == '0 && enq_ready_seen[(c - 1) % 128] == '1) begin
++        closed = c;
++      end
++      if (route_valid_seen[c % 128] && !route_valid_seen[(c - 1) % 128]) begin
++        offered = c;
++      end
++    end
++    offset_check("enqueue ports closed after the last sweep read", closed, resume + 9);
++    offset_check("route beat after the last sweep read offered", offered, resume + 17);
 +    wait_dequeues(0);
 +  endtask
 +
@@ -405,6 +452,51 @@
 +    end
 +  endtask
 +
++  // A moved enqueue of a free cell waits for a credit behind the parked pointer, and a dequeue of the cell 16
++  // apart, in the same bank, lands its write-back in r. The credit that the copy taken in r frees goes to the
++  // enqueue in r + 1, ahead of the pointer, so its port is ready again in r + 2.
++  task automatic arrival_credit(lfe_plan plan, int first);
++    int next;
++    int cell_id;
++    int other;
++    int from;
++    longint go;
++    longint resume;
++    await_cell(plan, first);
++    park_pointer(next);
++    cell_id = (next - 40) | 16;
++    other = cell_id ^ 16;
++    if (model.residue[0][cell_id] == '0 || model.residue[0][other] == '0) begin
++      fail($sformatf("arrival credit case: slice 0 cells %0d and %0d are not both queued", cell_id, other));
++    end
++    deq_queue[0].push_back(item(cell_id, model.residue[0][cell_id]));
++    wait_dequeues(0);
++    wait_cycles(8);
++    enq_queue[0].push_back(item(cell_id, owed_mask_pair()));
++    await_enqueue(0);
++    wait_cycles(8);
++    if (enq_ready[0] || !ret_valid[0]) begin
++      fail($sformatf("the moved enqueue of slice 0 cell %0d did not wait for a credit", cell_id));
++    end
++    from = ret_order.size();
++    go = cycle + 8;
++    dequeue_at(go - 5, other, unowed(0, other));
++    await_cycle(go - 2);
++    release_pointer(resume);
++    if (resume + 1 != go) begin
++      fail($sformatf("arrival credit case released in %0d, not %0d", resume, go - 1));
++    end
++    offset_check("arrival credit case dequeue accepted", deq_taken_cycle[0], resume - 4);
++    await_cycle(resume + 6);
++    ready_check("arrival credit case", 1'b1, resume, "0011");
++    wait_dequeues(0);
++    await_cell(plan, cell_id);
++    await_cell(plan, next);
++    if (order_of(cell_id, from) < 0 || order_of(cell_id, from) > order_of(next, from)) begin
++      fail($sformatf("arrival credit case: the copy of slice 0 cell %0d left after that of cell %0d", cell_id, next));
++    end
++  endtask
++
 +  task automatic eco_hits(lfe_plan plan);
 +    hit_offsets(plan, 420);
 +    hit_twice(plan, 680);
@@ -412,6 +504,20 @@
 +    hit_moved(plan, 300);
 +    hit_enqueue_held(plan, 760);
 +    hit_overlap(plan, 800);
++    arrival_credit(plan, 900);
    endtask
  
    // tests
+@@ -2530,6 +2972,12 @@
+     wait_enqueues(0);
+     wait_dequeues(0);
+     offset_check("MC9 D2 accepted", deq_taken_cycle[0], last + 6);
++
++    // the read of c is still at the bank, so E2 is held in n + 6 and n + 7 and granted in n + 8, and D2 waits
++    // behind it
++    await_cycle(last + 13);
++    ready_check("MC9 E2 held for the read at the bank", 1'b1, last + 6, "10011");
++    ready_check("MC9 D2 held behind E2", 1'b0, last + 7, "10011");
+     wait_idle();
+     check_registers();
+     set_links(link_down & ~links_of(FAILED));
