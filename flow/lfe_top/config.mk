@@ -14,6 +14,7 @@ export PDN_TCL = $(FLOW_DIR)/lfe_top/pdn.tcl
 # placement
 export SCAN_CHAINS = clk:56-62 ref_clk:63
 export SCAN_SYNC_FIRST_STAGES = *sync.stage?0?*
+export SCAN_CHAIN_BY_GATE = 1
 export PLACE_DENSITY = 0.50
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/enable_tree.tcl
 export ENABLE_TREE_PORTS = scan_en test_mode
@@ -30,4 +31,10 @@ export PORT_SKEW_TARGET = 10
 export HOLD_SLACK_MARGIN = 15
 
 # routing
+# Global routing's repair also buffers every net into or over a partition against crosstalk,
+# which no limit asks for. At the top that cure placed 5,584 buffers and left 61 gcell edges
+# over the reserve (diag-01), so it is turned off.
 export MAX_ROUTING_LAYER = M7
+export CROSSTALK_REPAIR = 0
+export PNR_SETTINGS_TCL = $(PROJECT_DIR)/tools/pnr_settings.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_prepare.tcl

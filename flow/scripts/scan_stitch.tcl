@@ -79,9 +79,96 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
+# away from the edge in one half of a strip, back in the other
+proc serpentine {strip along across away back} {
+  set strip [lsort -real -index $along $strip]
+  set half [expr {[llength $strip] / 2}]
+  return [concat \
+    [lsort -real $away -index $across [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -real $back -index $across [lrange $strip $half end]]]
+}
+
+proc gate_of {member} {
+  return [[[[lindex $member 0] findITerm CLK] getNet] getName]
+}
+
+# wire of a path from a point, taken as rectilinear hops
+proc path_length {path x y} {
+  set length 0.0
+  foreach member $path {
+    lassign $member name next_x next_y
+    set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  return $length
+}
+
+# gates in the order of their median place along the edge, each gate's flops in that order
+proc gate_major {members along} {
+  set runs [dict create]
+  foreach member [lsort -real -index $along $members] {
+    dict lappend runs [gate_of $member] $member
+  }
+  set keyed {}
+  dict for {gate run} $runs {
+    lappend keyed [list [lindex $run [expr {[llength $run] / 2}] $along] $run]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $entry 1]
+  }
+  return $ordered
+}
+
+# One run a gate, from the scan input onwards: the next run is the one nearest the last flop,
+# in the shorter of one pass across the chain or the away-and-back order.
+proc gate_runs {strip along across away back x y} {
+  set runs [dict create]
+  foreach member $strip {
+    dict lappend runs [gate_of $member] $member
+  }
+  set runs [dict values $runs]
+  set order {}
+  while {[llength $runs] > 0} {
+    set next 0
+    set nearest 1e30
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      foreach member [lindex $runs $index] {
+        set distance [path_length [list $member] $x $y]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set next $index
+        }
+      }
+    }
+    set run [lindex $runs $next]
+    set runs [lreplace $runs $next $next]
+    set pass [lsort -real -index $across $run]
+    set turn [serpentine $run $along $across $away $back]
+    set shortest 1e30
+    foreach path [list $pass [lreverse $pass] $turn [lreverse $turn]] {
+      set length [path_length $path $x $y]
+      if {$length < $shortest} {
+        set shortest $length
+        set best $path
+      }
+    }
+    lappend order {*}$best
+    lassign [lindex $best end] name x y
+  }
+  return $order
+}
+
 # Chains are cut into strips at right angles to the edge that holds their ports, in port
 # order. Each chain runs away from the edge in one half of its strip and back in the other.
 # SDFH has only QN, so every stage inverts the shifted bit.
+#
+# With SCAN_CHAIN_BY_GATE the flops behind one clock gate follow each other, because hold on
+# a shift path that crosses from one gated branch to another is read several ps worse at
+# sign-off than in the flow. The flops are then dealt to chains gate by gate instead of in
+# strips. Runs cut from strips put every gate of the sequencer into each chain of the channel
+# under the route map unit, and each run crossed that channel twice.
 foreach spec $::env(SCAN_CHAINS) {
   lassign [split $spec :] domain range
   lassign [split $range -] first last
@@ -103,6 +190,10 @@ foreach spec $::env(SCAN_CHAINS) {
     set across 1
   }
   set members [lsort -real -index $along $members]
+  set by_gate [expr {[info exists ::env(SCAN_CHAIN_BY_GATE)] && $::env(SCAN_CHAIN_BY_GATE) eq "1"}]
+  if {$by_gate} {
+    set members [gate_major $members $along]
+  }
   set per_chain [expr {int(ceil([llength $members] / double($count)))}]
   if {$per_chain > 700} {
     error "scan: $per_chain flops a chain in $domain, over 700"
@@ -111,11 +202,14 @@ foreach spec $::env(SCAN_CHAINS) {
   set back [expr {$side in {south west} ? "-decreasing" : "-increasing"}]
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $members [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [lsort -real $away -index $across [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -real $back -index $across [lrange $strip $half end]]]
+    if {$by_gate} {
+      set box [[$block findBTerm "scan_in\[[expr {$first + $chain}]\]"] getBBox]
+      set order [gate_runs $strip $along $across $away $back [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+    } else {
+      set order [serpentine $strip $along $across $away $back]
+    }
     set order [lmap member $order {lindex $member 0}]
+
     set end [expr {[llength $order] - 1}]
     while {$end > 0 && [is_sync_first [lindex $order $end]]} {
       incr end -1
