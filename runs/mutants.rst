@@ -419,5 +419,115 @@ Under each mutant all twelve runs pass, as in the release run. The port traces d
 revision's in 11 runs for mutant 2, in 10 for mutant 10 and in one for mutant 107 (``enq_window``,
 two cycles). The cycles given above come from these runs (E2 accepted in cycle 19351 of
 ``enq_window``, r = 15473 in ``deq_collide``). That no copy can differ in any other run is argued
-from the RTL and was not proved. The proposed checks were neither written nor run, and the
-testbench is unchanged. The top's configuration of the ECO revision was not examined.
+from the RTL and was not proved. The checks proposed here are written and run under Checks for the
+ECO survivors.
+
+Checks for the ECO survivors
+----------------------------
+
+The ECO testbench patch now pins the cycles that the four non-equivalent survivors of the ECO
+revision move: slice mutants 2, 10 and 107 and the top's mutant 10. Three checks are added to
+cases that already ran, and one case is new. Each check counts from a handshake that the testbench
+sees, checks that handshake first, and fails with the cycle it assumed when the design no longer
+meets it. The readies and the route valid are recorded in every cycle as the monitor samples them,
+so a check can read them back a few cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check
+     - counted from
+     - cycles pinned
+   * - slice 2
+     - ``enq_window``, MC9
+     - E2 accepted in n + 5 (Dn in n, D2 in n + 6)
+     - ``qm0_enq_ready`` low in n + 7 and n + 8 only, ``qm0_deq_ready`` in n + 8 and n + 9 only
+   * - slice 107
+     - ``enq_window``, MC9
+     - as for mutant 2
+     - as for mutant 2
+   * - slice 10
+     - ``hit_last_read`` in ``deq_collide``
+     - the copy taken in r, and the hit dequeue accepted in r + 2
+     - enqueue ports of all four slices closed in r + 9, route beat offered in r + 17
+   * - top 10
+     - ``arrival_credit`` in ``deq_collide``
+     - the copy taken in r, and the dequeue of the cell 16 apart accepted in r - 4
+     - ``qm0_enq_ready`` high again in r + 2, and the enqueue's copy ahead of the pointer's
+
+MC9 readies. In the ECO revision the read of cell c is still at the bank when E2 arrives, so E2
+is held in n + 6 and n + 7 and granted in n + 8. Its port holds it in the hold register in n + 7
+and n + 8, and D2 waits behind it in n + 8 and n + 9. Mutant 2 grants E2 in n + 6 and both readies
+stay high. Mutant 107 grants it in n + 7 and each ready is low for one cycle only::
+
+   BENCH FAIL MC9 E2 held for the read at the bank: slice 0 enq_ready in cycles 19340 to 19344
+   was 11111, where the case assumes 10011 (cycle 19346, test enq_window)
+   BENCH FAIL MC9 E2 held for the read at the bank: slice 0 enq_ready in cycles 19352 to 19356
+   was 10111, where the case assumes 10011 (cycle 19358, test enq_window)
+
+Last sweep read. ``hit_last_read`` now checks that the hit dequeue of cell 1023 is accepted in
+r + 2. Slice 0 is the last slice to finish its sweep, so its ``sweep_done`` in r + 6 closes the
+enqueue ports of all four slices in r + 9 and the route beat follows in r + 17. Mutant 10 raises
+``sweep_done`` a cycle early and moves both::
+
+   BENCH FAIL enqueue ports closed after the last sweep read in cycle 15539, where the case
+   assumes 15540 (cycle 15548, test deq_collide)
+
+Arrival credit. The new case runs on slice 0 after ``hit_overlap``, under the plan that moves every
+destination to link 0. The pointer is parked on a full list, cell c (the cell 40 behind the parked
+pointer with bit 4 set) is emptied and enqueued again, and the enqueue is moved on arrival. It
+finds no credit, so it waits in the hold register with ``qm0_enq_ready`` low and holds the pointer
+back. A dequeue of c - 16, in the same bank, is accepted in r - 4 and lands its write-back in r,
+and the copy taken in r frees one credit. The enqueue takes that credit in r + 1, ahead of the
+pointer, so ``qm0_enq_ready`` is high again from r + 2 and the copy of c leaves before that of the
+pointer's next cell. Mutant 10 of the top takes the write-back of c - 16 for one of c, blocks the
+enqueue in r and lets the pointer take the credit in r + 1::
+
+   BENCH FAIL arrival credit case: slice 0 enq_ready in cycles 14958 to 14961 was 0001, where
+   the case assumes 0011 (cycle 14963, test deq_collide)
+
+The four mutants were applied by hand to slice 0 alone in a private copy of the patched RTL, each
+switched on by a plusarg, and the twelve runs were run with the simulator command of the bench
+check. Each mutant fails exactly one run, on the check given above, and the eleven others pass.
+The lines above come from these runs. Without a mutant all twelve pass, and they pass again with
+three other simulator seeds and random initial values. ``signoff run signoff/<level>.toml -j 3 --only lock,design,bench`` passes at both ECO
+levels (15 of 15 items for the slice, 16 of 16 for the top), with the bench figures unchanged
+(``failover_cycles`` 1,191, ``failover_four_cycles`` 1,066).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - testbench
+     - draw of 30 (85% needed)
+     - control draw of 20 (70% needed)
+     - lines, branches
+   * - slice, ECO revision
+     - patch of 5ae7083
+     - 26
+     - 16
+     - 98.3%, 98.3%
+   * - slice, ECO revision
+     - this patch
+     - 28
+     - 17
+     - 98.3%, 98.3%
+   * - top, ECO revision
+     - patch of 5ae7083
+     - 29, 2 set aside
+     - 20
+     - 99.0%, 98.9%
+   * - top, ECO revision
+     - this patch
+     - 30, 2 set aside
+     - 20
+     - 99.0%, 98.9%
+
+Each new row comes from ``signoff run signoff/<level>.toml -j 4 --only
+lock,design,bench,mutants,coverage``, every check passing. The new checks catch mutants 2 and 107
+of the slice in ``enq_window`` and mutant 10 of the slice and of the top in ``deq_collide``, with
+the lines given above. The slice's survivors are now 6, 21, 96, 101 and 103, argued under Remaining
+survivors and Survivors of the ECO revision, and the top has none. The gate-level runs
+were not repeated with this patch. The new checks count cycles of the same kind as the offset
+checks that already pass there, but that they hold on the netlists is not shown.
