@@ -11,36 +11,46 @@ clock. The ports, registers and transfer rules are given in Interface.
 Clocks and latencies
 ====================
 
-=================================================  =========  ==========================
-Figure                                             Limit      Measured (slow corner)
-=================================================  =========  ==========================
-``clk`` insertion, top clock pin to any flop       595 ps     383.3 to 464.7 ps
-``clk`` insertion, top pin to a partition pin      245 ps     186.6 to 252.9 ps
-``clk`` insertion, partition pin to any flop       350 ps     276.0 ps (slice)
-``ref_clk`` insertion, top clock pin to any flop   595 ps     91.2 to 95.5 ps
-skew across the hierarchy                          100 ps     81.4 ps
-skew inside a partition                            80 ps      34.7 ps (slice)
-=================================================  =========  ==========================
+=================================================  =========  ==========================  ==========================
+Figure                                             Limit      Base (slow corner)          ECO revision (slow corner)
+=================================================  =========  ==========================  ==========================
+``clk`` insertion, top clock pin to any flop       595 ps     381.9 to 461.6 ps           381.9 to 468.3 ps
+``clk`` insertion, top pin to a partition pin      245 ps     183.3 to 232.3 ps           183.3 to 232.3 ps
+``clk`` insertion, partition pin to any flop       350 ps     276.0 ps (slice)            282.7 ps (slice)
+``ref_clk`` insertion, top clock pin to any flop   595 ps     95.3 to 100.4 ps            95.3 to 100.4 ps
+skew across the hierarchy                          100 ps     79.7 ps                     86.4 ps
+skew inside a partition                            80 ps      34.7 ps (slice)             34.4 ps (slice)
+=================================================  =========  ==========================  ==========================
 
-The figures come from ``make check-clock`` on the layouts of run route-03, with each
-level's own extraction. The hand-off gives the latencies that the neighbours balance to,
+The figures come from ``make check-clock`` on the layouts of runs route-04 (the top) and
+route-03 (the partitions), and eco-04 for the ECO revision's slice, with each level's own
+extraction. The hand-off gives the latencies that the neighbours balance to,
 from the top's ``clk`` pin, in ``clock_latencies_slow.txt`` and ``_fast``:
 
 ===========================================  ======================  ======================
 Registers                                    Slow corner (ps)        Fast corner (ps)
 ===========================================  ======================  ======================
-top's own registers of ``clk``               383.3 to 439.8          238.2 to 284.3
-QM port registers of slice 0                 429.0 to 448.9          261.6 to 285.1
-QM port registers of slice 1                 428.7 to 448.6          261.3 to 284.8
-QM port registers of slice 2                 429.2 to 449.1          261.7 to 285.2
-QM port registers of slice 3                 429.6 to 449.5          262.1 to 285.6
-every register of slices 0 to 3              427.9 to 463.5          260.2 to 288.4
-every register of the route map unit         430.7 to 464.7          260.8 to 282.5
-top's own registers of ``ref_clk``           91.2 to 95.5            53.1 to 58.6
+top's own registers of ``clk``               381.9 to 429.1          236.7 to 268.4
+QM port registers of slice 0                 425.4 to 445.3          258.1 to 281.6
+QM port registers of slice 1                 427.7 to 447.6          260.5 to 284.0
+QM port registers of slice 2                 426.9 to 446.8          259.7 to 283.2
+QM port registers of slice 3                 425.9 to 445.8          258.6 to 282.1
+every register of slices 0 to 3              424.6 to 461.6          257.0 to 286.8
+every register of the route map unit         410.1 to 444.1          246.8 to 268.5
+top's own registers of ``ref_clk``           95.3 to 100.4           55.6 to 60.5
 ===========================================  ======================  ======================
 
-These are the base revision's figures (route-03). The ECO revision has the same clock
-tree, and its own file is written with its hand-off.
+These are the base revision's figures. The ECO revision has the same clock tree, but the
+held wiring of its new nets runs beside the slice's clock wires and adds 6 to 7 ps of
+insertion inside the slice (eco-04). Its slice registers read as follows, and every other
+row is as above. Its own file is written with its hand-off.
+
+===========================================  ======================  ======================
+Registers                                    Slow corner (ps)        Fast corner (ps)
+===========================================  ======================  ======================
+QM port registers of slices 0 to 3           431.6 to 459.1          261.8 to 291.1
+every register of slices 0 to 3              431.6 to 468.3          261.0 to 292.1
+===========================================  ======================  ======================
 
 The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
 partition of this block. The port budgets assume that their registers are
