@@ -31,8 +31,9 @@ gives SIGNOFF PASS with `signoff run --release` (run signoff-03,
 [runs/signoff-03.rst](runs/signoff-03.rst)). The five runs were made on one clean build, in
 three steps rather than by one `make signoff`, since the tops' recorded power had to be
 taken again once the partitions' whole runs existed.
-Later commits add records and documents, and the ECO route under held wiring as an option
-(`ECO_WIRING=held`, off by default), which the release does not use.
+Later commits make the ECO route under held wiring the only ECO route (eco-04) and rebuild the
+top without the router's crosstalk repair (route-04). Those are signed off as release 1.1; until
+its record lands, the figures below are release 1.0's.
 
 ## Targets and measured results
 
@@ -119,7 +120,7 @@ Open:
 | `make place`, `make route` | every level through placement, or to GDS, into `build/flow/` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock latencies of every level of both revisions into `build/handoff/base/` and `build/handoff/eco/` |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on all five configurations, the own checks on both revisions and the ECO nets check (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make eco`, `make eco-route` | the ECO's patched sources under `build/eco/`, and its layout from the routed base slice (`ECO_WIRING=held` for the route under held wiring, into `build/flow/held/`) |
+| `make eco`, `make eco-route` | the ECO's patched sources under `build/eco/`, and its layout from the routed base slice, routed under the held wiring of every untouched net |
 | `make check-eco-nets` | compares the ECO slice's nets with the base's, and fails if a net that kept its pins was routed anew |
 | `make own-checks` | scan shift, four-state reset run, flat timing, SLVT share, clock tree and floorplan checks on the latest layouts (`REVISION=eco` for the ECO revision) |
 | `make model` | the Murphi models of the protocols (outside CI, needs `rumur`) |
