@@ -375,3 +375,27 @@ derate, so every figure that crosses a bank is an estimate.
      - 49.4 / 56
      - 96.77 x 192.24
      - `<eco-03.rst>`_
+   * - eco-04
+     - ECO slice, held wiring (the only ECO route)
+     - 6_final
+     - +41.0
+     - 0
+     - +6.8
+     - not judged
+     - 0
+     - 27,181 placed (164 added)
+     - 49.4 / 56
+     - 96.77 x 192.24
+     - `<eco-04.rst>`_
+   * - route-04
+     - top
+     - 6_final
+     - +40.4
+     - 0
+     - +8.8
+     - 1 edge (1 track over the reserve)
+     - 0
+     - 25,312
+     - not recomputed
+     - 443.23 x 324.00
+     - `<route-04.rst>`_, `<diag-01.rst>`_
