@@ -16,7 +16,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![routed top](doc/images/lfe_top_routed.png)
 
-The routed top (run route-03): four slices on the south edge, the route map unit above
+The routed top (run route-04): four slices on the south edge, the route map unit above
 them, the top's own logic in the bands beside it.
 
 The design ships in two revisions from one frozen base: the base, and the ECO revision, in
@@ -26,40 +26,50 @@ is the routed slice database of run route-03, which `make route` rebuilds byte f
 from this repository. The ECO is applied to it by `make eco-route` and never to a new
 layout.
 
-**Release 1.0 is commit 0d05db4** (tag `release-1.0`). Every configuration of both revisions
-gives SIGNOFF PASS with `signoff run --release` (run signoff-03,
-[runs/signoff-03.rst](runs/signoff-03.rst)). The five runs were made on one clean build, in
-three steps rather than by one `make signoff`, since the tops' recorded power had to be
-taken again once the partitions' whole runs existed.
-Later commits make the ECO route under held wiring the only ECO route (eco-04) and rebuild the
-top without the router's crosstalk repair (route-04). Those are signed off as release 1.1; until
-its record lands, the figures below are release 1.0's.
+**Release 1.0 is commit 0d05db4** (tag `release-1.0`), signed off in run signoff-03
+([runs/signoff-03.rst](runs/signoff-03.rst)). It is the last release that has a complete
+release run.
+
+**Release 1.1 is proposed at commit 773a1bb** and is not yet signed off. It makes the ECO route
+under held wiring the only ECO route (eco-04, [runs/eco-04.rst](runs/eco-04.rst)), catches the
+ECO revision's four surviving mutants that were not equivalent, and rebuilds the top without the
+router's crosstalk repair (route-04, [runs/route-04.rst](runs/route-04.rst), from the diagnosis
+[runs/diag-01.rst](runs/diag-01.rst)). The top is rebuilt in this release because the ECO under
+held wiring adds 6 to 7 ps of clock insertion inside the slice, and with release 1.0's top that
+moves the mean arrival that the AHB budget counts from, so flat setup of the ECO revision read
+-2.5 ps. The release run of 773a1bb (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone with
+an empty `build/`) rebuilt every layout byte for byte and gave SIGNOFF PASS on `lfe_slice`,
+`lfe_route_map` and `lfe_slice_eco`, each with its record check. It was stopped before the two
+tops' runs had finished ([runs/signoff-04.rst](runs/signoff-04.rst)).
 
 ## Targets and measured results
 
-Both revisions: release runs signoff-03 on a clean clone (layouts of route-03 and eco-01,
-rebuilt byte for byte), with the testbench of commit 6302c75 and the ECO's patch on it.
-Flat timing, clock and Vt figures come from the own checks of the same build.
+Both revisions at commit 773a1bb: the slice and route map unit of route-03, the top of route-04,
+the ECO slice of eco-04. Setup and hold come from the recorded sign-off runs of that commit's
+layouts (the partitions from signoff-03, `lfe_slice_eco` from its whole run, the tops from runs
+of the checks whose figures moved), and flat timing, clock and Vt figures from the own checks on
+the same build. Release 1.0's figures are given where they moved.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +48.2 ps, route map unit +27.5 ps, top +10.0 ps; flat +2.6 ps | slice +41.3 ps, top +10.0 ps; flat +1.4 ps | signoff-03, `make flat-timing` |
-| hold at FF | slack >= 0 | slice +7.1 ps, route map unit +6.2 ps, top +13.3 ps; flat +4.7 ps | slice +7.4 ps, top +13.3 ps; flat +6.4 ps | signoff-03, `make flat-timing` |
-| `failover_cycles`: one link serving all 128 destinations, 1,024 cells, one alternate | at most 1,300 cycles | 1,191 cycles (1,066 with four destinations on the link) | 1,191 cycles (1,066) | signoff-03, bench `+test=workload` |
-| insertion inside a partition | at most 350 ps | slice 241.3 to 276.0 ps, route map unit 177.8 to 211.8 ps | slice 243.7 to 276.7 ps | `make check-clock` |
-| insertion from the top's pin | at most 595 ps | 383.3 to 464.7 ps (`clk`), 91.2 to 95.5 ps (`ref_clk`) | 383.3 to 464.7 ps | `make check-clock` |
-| skew inside a partition, across the hierarchy | 80 ps, 100 ps | 34.7 and 34.0 ps, 81.4 ps | 33.0 ps, 81.4 ps | `make check-clock` |
-| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 15.3 ps, top 42.5 ps | slice 15.0 ps, top 42.5 ps | signoff-03 |
-| slew at SS | at most 320 ps | top 190.9 ps, no pin over | as the base (same layout) | signoff-02, signoff-03 |
-| SLVT share | at most 28% of cells | 0.9% of the slice at most | 0.9% | `make check-vt` |
-| ECO cells added plus moved | at most 250 | | 147 added, none moved | signoff-03 (`goals`) |
-| static IR drop | 3% per rail, 2% in a partition | slice 0.52%, route map unit 0.37%, top 0.92% | slice 0.52%, top 0.92% | signoff-03 |
-| DRC and LVS | no class of error beyond a stock block's | pass at every level | pass | signoff-03 |
-| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | slice 98.3/98.3%, top 99.0/98.9% | signoff-03 |
-| mutants caught | at least 85%, control draw 70% | slice 28 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice 26 of 30 and 16 of 20, top 29 of 30 and 20 of 20 | signoff-03 |
-| whole design power, workload at TT | | 163.9 mW | 164.6 mW | signoff-03 |
-
-The own checks on the release build gave the figures of route-03 and eco-01 again.
+| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +48.2 ps, route map unit +27.5 ps, top +40.4 ps (release 1.0: +10.0); flat +9.5 ps (+2.6) | slice +41.0 ps, top +40.4 ps (+10.0); flat +9.5 ps (+1.4) | sign-off slack check, `make flat-timing` |
+| hold at FF | slack >= 0 | slice +7.1 ps, route map unit +6.2 ps, top +8.8 ps (+13.3); flat +6.8 ps (+4.7) | slice +6.8 ps, top +7.6 ps (+13.3); flat +6.8 ps (+6.4) | sign-off slack check, `make flat-timing` |
+| `failover_cycles`: one link serving all 128 destinations, 1,024 cells, one alternate | at most 1,300 cycles | 1,191 cycles (1,066 with four destinations on the link) | 1,191 cycles (1,066) | bench `+test=workload` |
+| insertion inside a partition | at most 350 ps | slice 241.3 to 276.0 ps, route map unit 177.8 to 211.8 ps | slice 248.3 to 282.7 ps | `make check-clock` |
+| insertion from the top's pin | at most 595 ps | 381.9 to 461.6 ps (`clk`), 95.3 to 100.4 ps (`ref_clk`) | 381.9 to 468.3 ps | `make check-clock` |
+| skew inside a partition, across the hierarchy | 80 ps, 100 ps | 34.7 and 34.0 ps, 79.7 ps | 34.4 ps, 86.4 ps | `make check-clock` |
+| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 15.3 ps, top 27.0 ps (42.5) | slice 16.8 ps, top 27.0 ps | sign-off clocks check |
+| slew at SS | at most 320 ps | top 290.7 ps, no pin over | slice 284.4 ps, top 290.7 ps | sign-off electrical check |
+| SLVT share | at most 28% of cells | 0.9% of the slice at most, 0.7% of the design | 0.9% | `make check-vt` |
+| ECO cells added plus moved | at most 250 | | 164 added, none moved | `lfe_slice_eco` goals |
+| ECO nets | only touched nets rerouted | | 422 nets differ, no held net rerouted | `make check-eco-nets` |
+| top's slew, setup and wire-length buffers | | 2,173 (release 1.0: 7,857); hold buffers 1,744 (2,392) | as the base | route-04 |
+| global routing edges over the reserve, top | | 1, one track (61) | as the base | route-04 |
+| static IR drop | 3% per rail, 2% in a partition | slice 0.52%, route map unit 0.37%, top 0.92% (release 1.0) | slice 0.52%, top 0.92% (release 1.0) | signoff-03 |
+| DRC and LVS | no class of error beyond a stock block's | release 1.0 at every level; route-04's top not yet judged by the deck | eco-04 slice passes | signoff-03, signoff-04 |
+| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | slice 98.3/98.3%, top 99.0/98.9% | signoff-03, runs/mutants.rst |
+| mutants caught | at least 85%, control draw 70% | slice 28 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice 28 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | signoff-03, signoff-04, runs/mutants.rst |
+| whole design power, workload at TT | | 163.9 mW (release 1.0) | 164.6 mW (release 1.0) | signoff-03 |
 
 ## Status
 
@@ -69,44 +79,41 @@ applies to a copy under `build/eco/`.
 
 Closed:
 
-* Both revisions: every level routed to GDS with no router or deck violation, and SIGNOFF PASS with the
-  release bars at `lfe_slice`, `lfe_route_map`, `lfe_top`, `lfe_slice_eco` and `lfe_top_eco`
-  (signoff-03). signoff/pending holds no row.
-* The own checks of both revisions (scan shift through all 64 chains, the four-state reset
-  run, flat timing in both modes at both corners, SLVT share, clock insertion and skew,
-  floorplan) pass on the release build.
-* The ECO: reviewed case by case (design review, The ECO), patched, model-checked
-  (`make model`), applied to the routed base by a scripted stage (eco-01), with its frozen
-  items unchanged and 147 cells added.
-* The ECO's gate-level case of a scan shift around a hit holds both resets across the shift,
-  and the monitor judges the AHB outputs again from the second edge of `rst_n` after it,
-  since the shift loads the AHB registers too.
-* Hand-off views and clock latencies of both revisions (`make handoff`,
-  [doc/integration.rst](doc/integration.rst)).
+* Release 1.0: both revisions routed to GDS with no router or deck violation, and SIGNOFF PASS
+  with the release bars at all five configurations (signoff-03).
+* The ECO reroutes only the nets it touches. `make eco-route` routes them alone under the
+  held wiring of every other net (eco-04): 164 cells added, none moved, 422 nets routed
+  differently and no held net rerouted, so `make check-eco-nets` passes. `lfe_slice_eco`
+  gives SIGNOFF PASS in a whole run on it (setup +41.0 ps, hold +6.8 ps). The 19 nets isolated
+  from their new loads keep at least 57.9 ps of setup and 25.9 ps of hold on sign-off's
+  extraction, worst slew 154.6 ps.
+* The ECO revision's four surviving mutants that were not equivalent (slice 2, 10 and 107, top
+  10) are caught by checks in the ECO testbench patch that count from observed handshakes
+  (runs/mutants.rst). The gate-level runs pass with the new patch, 24 of 24 at `lfe_slice_eco`
+  and 24 of 24 at `lfe_top_eco` on release 1.0's top netlist.
+* The top's repair buffers and overflow at their cause (route-04): crosstalk repair off at the
+  top, the constraints read again on a first global route, and shift chains dealt by clock gate.
+* The own checks of both revisions pass on the layouts of 773a1bb.
+* Hand-off latencies of route-04's top and of the ECO slice ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
-* The rule that the ECO reroutes only the nets it touches is not met. `make check-eco-nets`
-  fails on eco-01: 1,946 nets are routed differently from the base, of which 1,541 kept
-  their pins and were moved by the router to make room. `make eco-route ECO_WIRING=held`
-  routes the touched nets alone under the wiring of every other net (eco-03, [runs/eco-03.rst](runs/eco-03.rst)): 422 nets
-  differ and none of them kept its pins, for 164 cells added, setup +41.0 ps and hold
-  +6.8 ps. Frozen, equiv, placement, routing, slack, clocks, electrical, goals, DRC and LVS
-  pass with `--only` on the slice. Its whole runs, the ECO top built with it and the
-  testbench on it have not been run, so the released ECO is eco-01's.
+* Release 1.1 is not signed off until one release run of 773a1bb has passed on all five
+  configurations with the own checks and the ECO nets check. signoff-04 passed the three
+  partitions and was stopped during the tops' runs, and route-04's top has not yet been judged
+  by the DRC and LVS checks. The tops' power was not recorded again, because runs
+  without whole partition runs on the same GDS read the partitions' power from Liberty alone;
+  the record keeps release 1.0's 163.9 and 164.6 mW.
+* One gcell edge of the top stays one track over the reserve after three attempts (route-04).
+  The plan broadcast fills 143 tracks of every column of the channel above the slices, and its
+  planned repeater tree was not tried.
+* The top holds 1,744 hold buffers. In the runs that were counted, most of those placed at
+  global routing were on the `link_down` inputs, whose budget gets no common-path credit from
+  the reference register.
 * The ECO adds no flop, where the plan had two hit flags. Only one dequeue can hit a read in
   the slice as built, and its mask is still in P when the read enters R, so a flag would be
   a register with no function (specification, The ECO).
-* Thin margins: the top's worst setup path (+10.0 ps) is an AHB input that carries hold
-  buffers for the fast corner, and flat setup is +2.6 ps (base) and +1.4 ps (ECO).
-* The top holds about 12,500 repair buffers. Most carry the plan broadcast and the link
-  state across the die to all four slices (route-03); no script change that keeps the RTL
-  and the outline was found that shortens those nets.
 * The SRAM views are typical only, so every figure that crosses a bank is an estimate.
-* Mutant survivors that are not equivalent: the ECO slice's 2, 10 and 107 and the top's 10
-  move the cycle of a ready or a copy that no case counts, and never change which copies
-  are returned ([runs/mutants.rst](runs/mutants.rst)). The offset checks that would catch
-  them are not written.
 * DRC is judged by the kit's deck on a sample of windows (a fifth of each die) with the
   default seed; the router found no violation on the whole layouts.
 
