@@ -45,11 +45,12 @@ Its survivors are 6, 21, 96, 101 and 103, the ones argued in runs/mutants.rst. T
 What was not reached
 --------------------
 
-The run was stopped at about 20:30 with the session, before the tops' runs had finished, so
-that the work could land within the session. A top's run takes about 100 minutes, most of it in the DRC deck, and it
-can only start once the three partition runs have written their reports. ``lfe_top`` and ``lfe_top_eco`` therefore have no release run
-on 773a1bb, and neither do the own checks and the ECO nets check as steps of this command. They
-passed on the same layouts outside it: the own checks of both revisions (flat setup +9.5 ps and
-hold +6.8 ps in both), ``make check-eco-nets`` (422 nets differ, no held net rerouted), and the
-checks listed above on both tops. Route-04's top has not been judged by the DRC and LVS checks.
-Release 1.1 is not signed off until one command passes on all five configurations.
+The run was stopped at about 20:30 with the session, before the tops' runs had finished, so that
+the work could land within the session. A top's run takes about 100 minutes, most of it in the
+DRC deck, and it can only start once the three partition runs have written their reports.
+``lfe_top`` and ``lfe_top_eco`` therefore have no release run on 773a1bb, and neither do the own
+checks and the ECO nets check as steps of this command. They passed on the same layouts outside
+it: the own checks of both revisions (flat setup +9.5 ps and hold +6.8 ps in both), ``make
+check-eco-nets`` (422 nets differ, no held net rerouted), and the checks listed above on both
+tops. Route-04's top has not been judged by the DRC and LVS checks. Release 1.1 is not signed
+off until one command passes on all five configurations.
