@@ -399,3 +399,15 @@ derate, so every figure that crosses a bank is an estimate.
      - not recomputed
      - 443.23 x 324.00
      - `<route-04.rst>`_, `<diag-01.rst>`_
+   * - route-05 (t5, not adopted)
+     - top, hold repair on the first global route
+     - 6_final
+     - +36.0
+     - 0
+     - +8.4
+     - 1 edge (1 track over the reserve)
+     - not run
+     - 24,984 (1,382 hold buffers)
+     - not recomputed
+     - 443.23 x 324.00
+     - `<route-05.rst>`_
