@@ -169,6 +169,23 @@ follows from it is a hold repair on the routed database against sign-off's extra
 scripted stage after detailed routing, with the global route stage's margin lowered to what the
 estimate's error allows. It was not built in this session.
 
+The plan broadcast's repeater tree, judged on route-04
+------------------------------------------------------
+
+diag-01 proposed a planned repeater tree for each of the 143 broadcast bits, a driver at the
+centre of the slice row and a branch above each slice, since route-03 held 13 buffers a bit. The
+same counting (``scripts/top_nets.tcl`` and ``scripts/top_buffers.py`` on route-04's stage
+databases) finds 741 buffers on the 143 bits of route-04, 5.2 a bit, 712 of them placed by
+global placement's setup repair, and the sequencer's broadcast registers
+(``u_sequencer.plan_write_mask``) placed between x 180 and 280 um, around the slice row's centre
+at 221.6 um. A planned tree would have one driver and four branches a bit, five buffers, so it
+would take out about 30 buffers, and it would not take any wire out of the channel above the
+slices: every bit still runs from the centre to both ends of the row. It was not built. The one
+gcell edge over the reserve moved between runs that differ only in a few hundred buffers (x 265.6
+um above slice 2 in route-04, x 205.8 um north of the route map unit in t5), and the stage's log says of
+every such edge that it has free tracks; the channel under the route map unit holds 560 of the
+sequencer's 1,024 group mask registers, 440 setup and 406 hold buffers in route-04.
+
 Commands
 --------
 
