@@ -112,11 +112,11 @@ signoff:
 	wait $$top_eco || failed="$$failed lfe_top_eco"; \
 	for config in $(SIGNOFF_CONFIGS); do tail -1 build/signoff_$$config.log | sed "s/^/$$config: /"; done; \
 	$(MAKE) -k own-checks > build/own_checks.log 2>&1 || failed="$$failed own-checks"; \
-	tail -1 build/own_checks.log; \
+	grep -h "own checks failed" build/own_checks.log || echo "own checks: no verdict in build/own_checks.log"; \
 	$(MAKE) -k own-checks REVISION=eco > build/own_checks_eco.log 2>&1 || failed="$$failed own-checks-eco"; \
-	tail -1 build/own_checks_eco.log | sed "s/^/eco: /"; \
+	{ grep -h "own checks failed" build/own_checks_eco.log || echo "no verdict in build/own_checks_eco.log"; } | sed "s/^/eco: /"; \
 	$(MAKE) check-eco-nets > build/eco_nets.log 2>&1 || failed="$$failed check-eco-nets"; \
-	tail -1 build/eco_nets.log; \
+	{ grep -hE "^(PASS|FAIL)" build/eco_nets.log || echo "no verdict in build/eco_nets.log"; } | sed "s/^/eco nets: /"; \
 	echo "make signoff failed:$${failed:- none}"; test -z "$$failed"
 
 # placement, routing and hand-off
