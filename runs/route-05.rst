@@ -156,6 +156,18 @@ The top's worst setup path in t5 is ``ahb_haddr[12]`` to ``u_ahb.hreadyout`` (+3
 one pad adds 35 ps. The first route puts 38 more pads on the AHB inputs than route-04 has, which
 sign-off does not need (route-04's hold is positive with 121), and that costs top setup 4.4 ps.
 
+Trial t7: a lower margin on the stock stage's repair
+----------------------------------------------------
+
+With the flow as route-04 and the global route stage's hold margin alone lowered from 15 to 8 ps
+(the hook set it for the stage), the stock repair found 49 endpoints under the margin instead of
+137 and still inserted 730 hold buffers (742 in route-04), 160 of them in its second iteration
+while its worst slack (-2.6 ps on the estimate) did not move. Sign-off read top setup +38.2 ps and
+hold +7.9 ps (slack check). The number of pads at this stage does not follow the margin: the
+repair puts several pads on each short path of the second route's estimate: route-04 has four
+on ``plan_write_mask[77]``, which that estimate reads at +2.6 ps, 12.4 ps under the 15 ps margin,
+and which sign-off reads at +67.2 ps with them. t7 was not adopted either.
+
 Decision
 --------
 
