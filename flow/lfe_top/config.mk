@@ -38,3 +38,6 @@ export MAX_ROUTING_LAYER = M7
 export CROSSTALK_REPAIR = 0
 export PNR_SETTINGS_TCL = $(PROJECT_DIR)/tools/pnr_settings.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_prepare.tcl
+# The global route stage's hold repair pads paths well past the margin on its own estimate
+# (route-05); the pads it placed that the margin does not need are taken out again (route-06).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/hold_trim.tcl

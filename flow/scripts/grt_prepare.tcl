@@ -14,3 +14,10 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(LFE_SDC)
 set_propagated_clock [all_clocks]
+
+# the hold pads that the clock tree stage placed, which flow/scripts/hold_trim.tcl leaves alone
+global grt_pads_before
+set grt_pads_before {}
+foreach cell [get_cells -quiet hold*] {
+  lappend grt_pads_before [get_full_name $cell]
+}
