@@ -14,15 +14,15 @@ Clocks and latencies
 =================================================  =========  ==========================  ==========================
 Figure                                             Limit      Base (slow corner)          ECO revision (slow corner)
 =================================================  =========  ==========================  ==========================
-``clk`` insertion, top clock pin to any flop       595 ps     381.9 to 461.6 ps           381.9 to 468.3 ps
-``clk`` insertion, top pin to a partition pin      245 ps     183.3 to 232.3 ps           183.3 to 232.3 ps
+``clk`` insertion, top clock pin to any flop       595 ps     384.2 to 463.7 ps           384.2 to 470.4 ps
+``clk`` insertion, top pin to a partition pin      245 ps     185.4 to 233.2 ps           185.4 to 233.2 ps
 ``clk`` insertion, partition pin to any flop       350 ps     276.0 ps (slice)            282.7 ps (slice)
-``ref_clk`` insertion, top clock pin to any flop   595 ps     95.3 to 100.4 ps            95.3 to 100.4 ps
-skew across the hierarchy                          100 ps     79.7 ps                     86.4 ps
+``ref_clk`` insertion, top clock pin to any flop   595 ps     95.0 to 100.3 ps            95.0 to 100.3 ps
+skew across the hierarchy                          100 ps     79.5 ps                     86.2 ps
 skew inside a partition                            80 ps      34.7 ps (slice)             34.4 ps (slice)
 =================================================  =========  ==========================  ==========================
 
-The figures come from ``make check-clock`` on the layouts of runs route-04 (the top) and
+The figures come from ``make check-clock`` on the layouts of runs route-06 (the top) and
 route-03 (the partitions), and eco-04 for the ECO revision's slice, with each level's own
 extraction. The hand-off gives the latencies that the neighbours balance to,
 from the top's ``clk`` pin, in ``clock_latencies_slow.txt`` and ``_fast``:
@@ -30,14 +30,14 @@ from the top's ``clk`` pin, in ``clock_latencies_slow.txt`` and ``_fast``:
 ===========================================  ======================  ======================
 Registers                                    Slow corner (ps)        Fast corner (ps)
 ===========================================  ======================  ======================
-top's own registers of ``clk``               381.9 to 429.1          236.7 to 268.4
-QM port registers of slice 0                 425.4 to 445.3          258.1 to 281.6
-QM port registers of slice 1                 427.7 to 447.6          260.5 to 284.0
-QM port registers of slice 2                 426.9 to 446.8          259.7 to 283.2
-QM port registers of slice 3                 425.9 to 445.8          258.6 to 282.1
-every register of slices 0 to 3              424.6 to 461.6          257.0 to 286.8
-every register of the route map unit         410.1 to 444.1          246.8 to 268.5
-top's own registers of ``ref_clk``           95.3 to 100.4           55.6 to 60.5
+top's own registers of ``clk``               384.2 to 431.1          238.2 to 269.7
+QM port registers of slice 0                 427.5 to 447.4          259.5 to 283.0
+QM port registers of slice 1                 429.8 to 449.7          261.8 to 285.3
+QM port registers of slice 2                 429.2 to 449.1          261.2 to 284.7
+QM port registers of slice 3                 428.1 to 448.0          260.1 to 283.6
+every register of slices 0 to 3              426.7 to 463.7          258.4 to 288.1
+every register of the route map unit         411.0 to 445.0          247.1 to 268.8
+top's own registers of ``ref_clk``           95.0 to 100.3           55.5 to 60.6
 ===========================================  ======================  ======================
 
 These are the base revision's figures. The ECO revision has the same clock tree, but the
@@ -48,8 +48,8 @@ row is as above. Its own file is written with its hand-off.
 ===========================================  ======================  ======================
 Registers                                    Slow corner (ps)        Fast corner (ps)
 ===========================================  ======================  ======================
-QM port registers of slices 0 to 3           431.6 to 459.1          261.8 to 291.1
-every register of slices 0 to 3              431.6 to 468.3          261.0 to 292.1
+QM port registers of slices 0 to 3           433.7 to 461.2          263.2 to 292.4
+every register of slices 0 to 3              433.7 to 470.4          262.4 to 293.4
 ===========================================  ======================  ======================
 
 The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
