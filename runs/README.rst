@@ -411,3 +411,15 @@ derate, so every figure that crosses a bank is an estimate.
      - not recomputed
      - 443.23 x 324.00
      - `<route-05.rst>`_
+   * - route-06
+     - top, surplus hold pads of global routing taken out
+     - 6_final
+     - +46.1
+     - 0
+     - +8.3
+     - 1 edge (1 track over the reserve)
+     - 0
+     - 24,722 (1,154 hold buffers)
+     - not recomputed
+     - 443.23 x 324.00
+     - `<route-06.rst>`_

@@ -16,7 +16,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![routed top](doc/images/lfe_top_routed.png)
 
-The routed top (run route-04): four slices on the south edge, the route map unit above
+The routed top (run route-06): four slices on the south edge, the route map unit above
 them, the top's own logic in the bands beside it.
 
 The design ships in two revisions from one frozen base: the base, and the ECO revision, in
@@ -26,53 +26,56 @@ is the routed slice database of run route-03, which `make route` rebuilds byte f
 from this repository. The ECO is applied to it by `make eco-route` and never to a new
 layout.
 
-**Release 1.1 is commit a19f468** (tag `release-1.1`), signed off in one release run, signoff-05
-([runs/signoff-05.rst](runs/signoff-05.rst)): `make signoff SIGNOFF_FLAGS=--release` on a fresh
+**Release 1.2 is commit 359d106** (tag `release-1.2`), signed off in one release run, signoff-06
+([runs/signoff-06.rst](runs/signoff-06.rst)): `make signoff SIGNOFF_FLAGS=--release` on a fresh
 clone with an empty `build/` rebuilt every layout byte for byte, gave SIGNOFF PASS on all five
 configurations with their record checks, passed the own checks of both revisions and the ECO
-nets check, and exited 0. The files that its runs read equal those of 773a1bb, where the release
-was first proposed. Release 1.1 makes the ECO route under held wiring the only ECO route (eco-04,
+nets check, and exited 0. Release 1.2 changes the top alone: the hold pads that the global route
+stage's repair placed beyond its margin are taken out again (route-06,
+[runs/route-06.rst](runs/route-06.rst)), after the diagnosis of that repair in route-05
+([runs/route-05.rst](runs/route-05.rst)). The slices, the route map unit and the ECO slice are
+release 1.1's byte for byte.
+
+**Release 1.1 is commit a19f468** (tag `release-1.1`, signoff-05, [runs/signoff-05.rst](runs/signoff-05.rst)).
+It makes the ECO route under held wiring the only ECO route (eco-04,
 [runs/eco-04.rst](runs/eco-04.rst)), catches the ECO revision's four surviving mutants that were
 not equivalent, and rebuilds the top without the router's crosstalk repair (route-04,
 [runs/route-04.rst](runs/route-04.rst), from the diagnosis [runs/diag-01.rst](runs/diag-01.rst)).
-The top was rebuilt inside this release because the ECO under held wiring adds 6 to 7 ps of clock
+The top was rebuilt inside that release because the ECO under held wiring adds 6 to 7 ps of clock
 insertion inside the slice, and with release 1.0's top that moved the mean arrival that the AHB
 budget counts from, so flat setup of the ECO revision read -2.5 ps.
 
 Release 1.0 is commit 0d05db4 (tag `release-1.0`, signoff-03, [runs/signoff-03.rst](runs/signoff-03.rst)).
 
-Work after release 1.1 (toward release 1.2, the top's buses, buffers and margins) has changed no
-file that a layout is built from: route-05 ([runs/route-05.rst](runs/route-05.rst)) is a trial of
-the top's hold repair that was not adopted.
-
 ## Targets and measured results
 
-Both revisions of release 1.1, from its release run signoff-05 (commit a19f468): the slice and
-route map unit of route-03, the top of route-04, the ECO slice of eco-04. Setup, hold, power, IR
+Both revisions of release 1.2, from its release run signoff-06 (commit 359d106): the slice and
+route map unit of route-03, the top of route-06, the ECO slice of eco-04. Setup, hold, power, IR
 drop, coverage and mutants come from the sign-off runs, flat timing, clock and Vt figures from the
-own checks of the same command. Release 1.0's figures are given where they moved.
+own checks of the same command. Release 1.1's figures (signoff-05) are given in brackets where they
+moved, and release 1.0's where the comparison is the issue's.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +48.2 ps, route map unit +27.5 ps, top +40.4 ps (release 1.0: +10.0); flat +9.5 ps (+2.6) | slice +41.0 ps (+41.3), top +40.4 ps (+10.0); flat +9.5 ps (+1.4) | sign-off slack check, `make flat-timing` |
-| hold at FF | slack >= 0 | slice +7.1 ps, route map unit +6.2 ps, top +8.8 ps (+13.3); flat +6.8 ps (+4.7) | slice +6.8 ps (+7.4), top +7.6 ps (+13.3); flat +6.8 ps (+6.4) | sign-off slack check, `make flat-timing` |
+| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +48.2 ps, route map unit +27.5 ps, top +46.1 ps (1.1: +40.4, 1.0: +10.0); flat +9.5 ps (1.1: +9.5, 1.0: +2.6) | slice +41.0 ps, top +46.1 ps (+40.4); flat +9.5 ps (+9.5) | sign-off slack check, `make flat-timing` |
+| hold at FF | slack >= 0 | slice +7.1 ps, route map unit +6.2 ps, top +8.3 ps (1.1: +8.8, 1.0: +13.3); flat +6.8 ps | slice +6.8 ps, top +7.1 ps (+7.6); flat +6.8 ps | sign-off slack check, `make flat-timing` |
 | `failover_cycles`: one link serving all 128 destinations, 1,024 cells, one alternate | at most 1,300 cycles | 1,191 cycles (1,066 with four destinations on the link) | 1,191 cycles (1,066) | bench `+test=workload` |
 | insertion inside a partition | at most 350 ps | slice 241.3 to 276.0 ps, route map unit 177.8 to 211.8 ps | slice 248.3 to 282.7 ps | `make check-clock` |
-| insertion from the top's pin | at most 595 ps | 381.9 to 461.6 ps (`clk`), 95.3 to 100.4 ps (`ref_clk`) | 381.9 to 468.3 ps | `make check-clock` |
-| skew inside a partition, across the hierarchy | 80 ps, 100 ps | 34.7 and 34.0 ps, 79.7 ps | 34.4 ps, 86.4 ps | `make check-clock` |
-| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 15.3 ps, top 27.0 ps (42.5) | slice 16.8 ps, top 27.0 ps | sign-off clocks check |
-| slew at SS | at most 320 ps | top 290.7 ps, no pin over | slice 284.4 ps, top 290.7 ps | sign-off electrical check |
+| insertion from the top's pin | at most 595 ps | 384.2 to 463.7 ps (`clk`), 95.0 to 100.3 ps (`ref_clk`) | 384.2 to 470.4 ps | `make check-clock` |
+| skew inside a partition, across the hierarchy | 80 ps, 100 ps | 34.7 and 34.0 ps, 79.5 ps | 34.4 ps, 86.2 ps | `make check-clock` |
+| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 15.3 ps, top 27.5 ps (1.0: 42.5) | slice 16.8 ps, top 27.5 ps | sign-off clocks check |
+| slew at SS | at most 320 ps | top 276.6 ps, no pin over | slice 284.4 ps, top 276.6 ps | sign-off electrical check |
 | SLVT share | at most 28% of cells | 0.9% of the slice at most, 0.7% of the design | 0.9% | `make check-vt` |
 | ECO cells added plus moved | at most 250 | | 164 added, none moved | `lfe_slice_eco` goals |
 | ECO nets | only touched nets rerouted | | 422 nets differ, none of 27,707 held nets rerouted | `make check-eco-nets` |
-| top's slew, setup and wire-length buffers | | 2,173 (release 1.0: 7,857); hold buffers 1,744 (2,392) | as the base | route-04 |
-| top's cells without taps and fill, cell area | | 13,310 (19,624), 2,025 um2 (2,551) | as the base | route-04, signoff-05 |
-| global routing edges over the reserve, top | | 1, one track (61) | as the base | route-04 |
-| static IR drop | 3% per rail, 2% in a partition, 1% share at the top | slice 0.52%, route map unit 0.37%, top 0.92% | slice 0.52%, top 0.92% | signoff-05 |
-| DRC and LVS | no class of error beyond a stock block's | pass at every level | pass at every level | signoff-05 |
-| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | slice 98.3/98.3%, top 99.0/98.9% | signoff-05 |
-| mutants caught | at least 85%, control draw 70% | slice 28 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice 28 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | signoff-05, runs/mutants.rst |
-| whole design power, workload at TT | | 163.9 mW (release 1.0: 163.9), the top's own cells 2.7 mW | 164.7 mW (164.6) | signoff-05 |
+| top's slew, setup and wire-length buffers | | 2,173 (1.0: 7,857); hold buffers 1,154 (1.1: 1,744, 1.0: 2,392) | as the base | route-04, route-06 |
+| top's cells without taps and fill, cell area | | 12,720 (1.1: 13,310, 1.0: 19,624), 1,978.5 um2 (2,025.2, 2,551) | as the base | route-06, signoff-06 |
+| global routing edges over the reserve, top | | 1, one track (1.0: 61) | as the base | route-06 |
+| static IR drop | 3% per rail, 2% in a partition, 1% share at the top | slice 0.52%, route map unit 0.37%, top 0.92% | slice 0.52%, top 0.92% | signoff-06 |
+| DRC and LVS | no class of error beyond a stock block's | pass at every level | pass at every level | signoff-06 |
+| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | slice 98.3/98.3%, top 99.0/98.9% | signoff-06 |
+| mutants caught | at least 85%, control draw 70% | slice 28 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice 28 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | signoff-06, runs/mutants.rst |
+| whole design power, workload at TT | | 163.9 mW (1.1: 163.9, 1.0: 163.9), the top's own cells 2.7 mW | 164.7 mW (164.7, 164.6) | signoff-06 |
 
 ## Status
 
@@ -82,9 +85,9 @@ applies to a copy under `build/eco/`.
 
 Closed:
 
-* Release 1.1 (signoff-05): both revisions rebuilt byte for byte from a fresh clone by one
-  command, SIGNOFF PASS with the release bars at all five configurations, own checks of both
-  revisions and the ECO nets check passed.
+* Release 1.2 (signoff-06) and release 1.1 (signoff-05): each rebuilt byte for byte from a fresh
+  clone by one command, SIGNOFF PASS with the release bars at all five configurations, own
+  checks of both revisions and the ECO nets check passed.
 * Release 1.0: both revisions routed to GDS with no router or deck violation, and SIGNOFF PASS
   with the release bars at all five configurations (signoff-03).
 * The ECO reroutes only the nets it touches. `make eco-route` routes them alone under the
@@ -94,26 +97,28 @@ Closed:
   extraction, worst slew 154.6 ps.
 * The ECO revision's four surviving mutants that were not equivalent (slice 2, 10 and 107, top
   10) are caught by checks in the ECO testbench patch that count from observed handshakes
-  (runs/mutants.rst); signoff-05 shows them caught.
-* The top's repair buffers and overflow at their cause (route-04): crosstalk repair off at the
-  top, the constraints read again on a first global route, and shift chains dealt by clock gate.
-  The whole design's power did not move (163.9 mW, release 1.0 163.9 mW).
-* Hand-off latencies of route-04's top and of the ECO slice ([doc/integration.rst](doc/integration.rst)).
+  (runs/mutants.rst); signoff-05 and signoff-06 show them caught.
+* The top's repair buffers at their cause. route-04: crosstalk repair off at the top, the
+  constraints read again on a first global route, shift chains dealt by clock gate (slew, setup
+  and wire-length buffers 7,857 to 2,173, overflow 61 edges to 1). route-06: the global route
+  stage's surplus hold pads taken out (hold buffers 1,744 to 1,154, top setup +40.4 to +46.1 ps).
+  The whole design's power did not move (163.9 mW in all three releases).
+* Hand-off latencies of route-06's top and of the ECO slice ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
-* Release 1.2 (the top's buses, buffers and margins) has no change of its own yet and no release
-  run.
-* The top holds 1,744 hold buffers. 742 of them come from the global route stage, which repairs
-  on a second global route whose estimate pads the plan beat (388 buffers) and other paths out of
-  the partitions that sign-off reads at 12.8 ps or more without them. Repairing on the first
-  route instead (route-05, t5) took 362 out but put 38 pads that sign-off does not need on the
-  AHB inputs and lowered top setup from +40.4 to +36.0 ps, so it was not adopted. The hold repair
-  that follows from this, on the routed database against sign-off's extraction, is not built.
-* One gcell edge of the top stays one track over the reserve (route-04; it moves between runs,
-  and the router reports free tracks on it). The planned repeater tree for the plan broadcast was
-  judged on route-04 and not built: the broadcast already holds 5.2 buffers a bit from the row's
-  centre, and a tree would take no wire out of the channel (route-05).
+* Flat setup stays at +9.5 ps in both revisions, set by a path inside the route map unit, which the
+  top's work may not touch; it did not rise above release 1.1's figure.
+* Top hold is +8.3 ps (+7.1 ps in the ECO revision), 0.5 ps below release 1.1's, still positive.
+* The top keeps 1,154 hold buffers, 755 of them on the QM inputs from the clock tree stage. The
+  global route stage's repair still works on an estimate that differs from sign-off's by up to
+  its 15 ps margin, in opposite directions for paths out of the partitions and for the port
+  inputs (route-05); a hold repair on the routed database against sign-off's extraction is not
+  built.
+* One gcell edge of the top stays one track over the reserve (route-06, as in route-04; it moves
+  between runs, and the router reports free tracks on it). The planned repeater tree for the plan
+  broadcast was judged on route-04 and not built: the broadcast already holds 5.2 buffers a bit
+  from the row's centre, and a tree would take no wire out of the channel (route-05).
 * The base top's mutant 10 survives (29 of 30), as argued in runs/mutants.rst; its check is in
   the ECO testbench patch, since the base testbench is locked.
 * The ECO adds no flop, where the plan had two hit flags. Only one dequeue can hit a read in
