@@ -223,3 +223,22 @@ View                                               Content
 
 Here LEVEL is ``lfe_top``, ``lfe_slice`` or ``lfe_route_map``. None of these files
 is kept in the repository.
+
+Each timing view is written in a session of its own, with only that corner's cell libraries
+and the partitions' views of the same corner loaded, and from the functional constraints
+without a driving cell on the ports. With several corners loaded, every view would carry the
+slow corner's clock-to-output and hide hold misses at the level above; with a driving cell,
+every arc would carry that cell's delay. In the views of release 1.2's run (signoff-06), the
+clock-to-output at the smallest load of the first registered output of each level reads:
+
+=================  ====================  ========  =========  ========
+level              pin                   slow      typical    fast
+=================  ====================  ========  =========  ========
+``lfe_slice``      ``deq_ready``         535.0     389.7      308.1
+``lfe_route_map``  ``plan_beat``         279.0     195.4      149.3
+``lfe_top``        ``ahb_hreadyout``     536.7     390.4      308.3
+=================  ====================  ========  =========  ========
+
+(ps, including each level's clock insertion from its ``clk`` pin; read from the view files of
+that run's build). The fast view's figure is 0.54 to 0.58 times the slow one's at every level;
+a fast view written with the slow corner loaded would read the slow figure.
