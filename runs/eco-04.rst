@@ -40,10 +40,10 @@ Isolated nets on sign-off's extraction
 
 ``scripts/eco_isolation.tcl`` reads a database and extraction that sign-off wrote, one corner
 a session, with the slice's functional constraints. It gives, for each net in front of an
-isolation buffer, its driver's slack and the worst slew over its pins. It ran on the
-release-1.0 base slice and ECO (eco-01, sign-off run signoff-03) with the same 19 nets named,
-and on eco-04. Slack at SS is setup, at FF hold. Slew is the worst transition over the net's
-pins.
+isolation buffer, its driver's slack and the worst slew over its pins. It ran on the base
+slice and ECO of release 1.0 (commit 0d05db4, eco-01, sign-off run signoff-03) with the same 19
+nets named, and on eco-04. Slack at SS is setup, at FF hold. Slew is the worst transition over
+the net's pins.
 
 .. list-table::
    :header-rows: 1

@@ -86,3 +86,46 @@ the default seed). ``failover_cycles`` is 1,191 in both revisions.
 Own checks: flat setup +9.5 ps and hold +6.8 ps in both revisions, SLVT 0.7% of the design's
 141,481 cells, clocks, floorplan, scan shift and the four-state reset run pass. ECO nets: 164
 cells new, 1 removed, 257 nets reconnected and rerouted, none of the 27,707 held nets rerouted.
+
+Clock, slew and threshold-voltage figures
+-----------------------------------------
+
+These figures were read after the run from its reports in the same build: the clock tree and
+threshold-voltage tables of the own checks of both revisions, and the clocks and electrical
+checks of the sign-off reports. Insertion and skew are at SS. The bench's case with four
+destinations on the failed link took 1,066 cycles in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ECO revision
+   * - insertion inside the slice, the route map unit
+     - 241.3 to 276.0 ps, 177.8 to 211.8 ps
+     - 248.3 to 282.7 ps, as the base
+   * - insertion from the top's pin, ``clk`` and ``ref_clk``
+     - 384.2 to 463.7 ps, 95.0 to 100.3 ps
+     - 384.2 to 470.4 ps, 95.0 to 100.3 ps
+   * - skew inside the slice, the route map unit, across the hierarchy
+     - 34.7, 34.0, 79.5 ps
+     - 34.4, 34.0, 86.2 ps
+   * - port registers from the mean arrival (slice, route map unit, top)
+     - 15.3, 15.7, 27.5 ps
+     - 16.8, 15.7, 27.5 ps
+   * - worst slew at SS (slice, route map unit, top)
+     - 241.3, 183.0, 276.6 ps
+     - 284.4, 183.0, 276.6 ps
+   * - SLVT cells (slice, whole design)
+     - 255 of 27,018 (0.9%), 1,026 of 141,481 (0.7%)
+     - 255 of 27,181 (0.9%), 1,026 of 142,133 (0.7%)
+
+::
+
+   lfe_slice                clk           5963     241.3     276.0    34.7
+   hierarchy                clk                    384.2     463.7    79.5
+   port_skew/func/SS/clk: 0.027539 ns (at most 0.047059), u_ahb.phase_write$_DFF_P_/CLK at 0.3734, mean 0.401; 0 of 288 port registers over
+   slew/func/SS: 0 pins over; worst eco_gate_127/A2 0.2844 ns (at most 0.32)
+
+The top's 12,715 placed standard cells of this run are the 12,720 instances without taps and fill
+that route-06 counts, less the four slices and the route map unit.
