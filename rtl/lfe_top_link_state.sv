@@ -23,6 +23,7 @@ module lfe_top_link_state
   logic [NUM_LINKS-1:0] level_down;
   logic                 valid_sync;
   logic                 ref_running;
+  logic                 hold_wanted;
   logic                 hold;
   logic [NUM_LINKS-1:0] went_down;
   logic [NUM_LINKS-1:0] came_up;
@@ -57,7 +58,19 @@ module lfe_top_link_state
   );
 
   // held levels and edges
-  assign hold = !ref_running || !valid_sync;
+  // The reference reset asserts asynchronously, so the hold passes a synchronizer before it
+  // fans out, and every register behind it sees it change at the same edge.
+  assign hold_wanted = !ref_running || !valid_sync;
+
+  lfe_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_hold_sync (
+    .clk (clk),
+    .d   (hold_wanted),
+    .q   (hold)
+  );
+
   assign went_down = hold ? '0 : level_down & link_up;
   assign came_up = hold ? '0 : ~level_down & ~link_up;
 
