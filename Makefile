@@ -41,7 +41,7 @@ ASAP7_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,a
 .PHONY: lint
 lint:
 	@mkdir -p build/lint
-	printf '`verilator_config\n$(foreach file,$(ASAP7_CELL_MODELS),lint_off -file "$(file)"\n)lint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\n' > build/lint/kit.vlt
+	printf '`verilator_config\n$(foreach file,$(ASAP7_CELL_MODELS),lint_off -file "$(file)"\n)lint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\nlint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice_port.sv" -match "*cut_*"\n' > build/lint/kit.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module lfe_top build/lint/kit.vlt \
 	  $(RTL_ALL) $(RTL_MODELS) $(addprefix -v ,$(ASAP7_CELL_MODELS))
 

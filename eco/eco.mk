@@ -37,7 +37,7 @@ $(addprefix bench-,$(ECO_LEVELS)): bench-%: eco
 
 # lint of the patched RTL, with the same waivers as the base
 eco-lint: $(ECO_DIR)/rtl.applied
-	printf '`verilator_config\n$(foreach file,$(ASAP7_CELL_MODELS),lint_off -file "$(file)"\n)lint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\n' > $(ECO_DIR)/lint.vlt
+	printf '`verilator_config\n$(foreach file,$(ASAP7_CELL_MODELS),lint_off -file "$(file)"\n)lint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice.sv" -match "*scan_in*"\nlint_off -rule UNUSEDSIGNAL -file "*rtl/lfe_slice_port.sv" -match "*cut_*"\n' > $(ECO_DIR)/lint.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module lfe_top $(ECO_DIR)/lint.vlt \
 	  $(ECO_RTL_ALL) $(ECO_RTL_MODELS) $(addprefix -v ,$(ASAP7_CELL_MODELS))
 

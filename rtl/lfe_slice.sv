@@ -92,6 +92,10 @@ module lfe_slice
   logic [NUM_DEST-1:0] deq_head_mask;
   logic deq_blocked;
   logic deq_grant;
+  logic deq_merge;
+  logic deq_issue;
+  logic enq_cut_p;
+  logic enq_cut_h;
 
   // dequeue read and write-back
   logic read_valid;
@@ -172,7 +176,9 @@ module lfe_slice
   );
 
   // P: port registers
-  lfe_slice_port u_enq_port (
+  lfe_slice_port #(
+    .CUT (1'b1)
+  ) u_enq_port (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
@@ -184,7 +190,10 @@ module lfe_slice
     .in_ahead     (enq_in_ahead),
     .accept       (enq_accept),
     .issue        (enq_grant),
-    .other_issue  (deq_grant),
+    .other_issue  (deq_issue),
+    .cut_p        (enq_cut_p),
+    .cut_h        (enq_cut_h),
+    .cut_mask     (deq_head_mask),
     .p_valid      (enq_p_valid),
     .p_new        (),
     .p_remain     (enq_p_remain),
@@ -211,8 +220,11 @@ module lfe_slice
     .in_mask      (deq_mask),
     .in_ahead     (deq_in_ahead),
     .accept       (deq_accept),
-    .issue        (deq_grant),
+    .issue        (deq_issue),
     .other_issue  (enq_grant),
+    .cut_p        (1'b0),
+    .cut_h        (1'b0),
+    .cut_mask     ('0),
     .p_valid      (deq_p_valid),
     .p_new        (deq_p_new),
     .p_remain     (deq_p_remain),
@@ -250,11 +262,18 @@ module lfe_slice
     .data_cell      (data_cell),
     .wb_valid       (wb_valid),
     .wb_cell        (wb_cell),
+    .enq_grant      (enq_grant),
     .enq_in_ahead   (enq_in_ahead),
     .enq_blocked    (enq_blocked),
     .deq_in_ahead   (deq_in_ahead),
-    .deq_blocked    (deq_blocked)
+    .deq_blocked    (deq_blocked),
+    .enq_cut_p      (enq_cut_p),
+    .enq_cut_h      (enq_cut_h),
+    .deq_merge      (deq_merge)
   );
+
+  // a dequeue leaves its port when it is granted its bank or merged into an enqueue
+  assign deq_issue = deq_grant | deq_merge;
 
   // sweep reads, re-reads and list credits
   lfe_slice_sweep u_sweep (

@@ -28,10 +28,17 @@ module lfe_slice_order
   input  logic              wb_valid,
   input  logic [CELL_W-1:0] wb_cell,
 
+  input  logic              enq_grant,
+
   output logic [1:0]        enq_in_ahead,
   output logic              enq_blocked,
   output logic [1:0]        deq_in_ahead,
-  output logic              deq_blocked
+  output logic              deq_blocked,
+
+  // a dequeue behind a waiting enqueue of its cell
+  output logic              enq_cut_p,
+  output logic              enq_cut_h,
+  output logic              deq_merge
 );
 
   logic ep_dp;
@@ -48,6 +55,9 @@ module lfe_slice_order
   logic deq_behind_enq;
   logic enq_wb_open;
   logic deq_wb_open;
+  logic deq_head_valid;
+  logic cut_latest_p;
+  logic cut_head;
 
   // a new request counts the requests of the other port still waiting ahead
   // of it, and an enqueue goes ahead of a dequeue taken in its cycle
@@ -84,5 +94,18 @@ module lfe_slice_order
 
   assign enq_blocked = enq_behind_deq | enq_wb_open;
   assign deq_blocked = deq_behind_enq | deq_wb_open;
+
+  // The dequeue at the head of its port takes its destinations out of the youngest older
+  // enqueue of its cell and leaves the port, unless that enqueue is granted its bank in this
+  // cycle, when the dequeue waits one cycle as before. An enqueue that waits for a list credit
+  // therefore never holds a dequeue back.
+  assign deq_head_valid = deq_h_valid | deq_p_valid;
+  assign cut_latest_p = (deq_head_ahead == 2'd2) & deq_second_match;
+  assign enq_cut_p = deq_head_valid
+                   & ((enq_h_valid & cut_latest_p)
+                    | (~enq_h_valid & enq_p_valid & (deq_head_ahead != 2'd0) & deq_first_match));
+  assign enq_cut_h = deq_head_valid & enq_h_valid & (deq_head_ahead != 2'd0) & deq_first_match & ~cut_latest_p;
+  assign cut_head = enq_cut_h | (enq_cut_p & ~enq_h_valid);
+  assign deq_merge = (enq_cut_p & enq_h_valid) | (cut_head & ~enq_grant);
 
 endmodule

@@ -1,6 +1,8 @@
 module lfe_slice_port
   import lfe_pkg::*;
-(
+#(
+  parameter bit CUT = 1'b0
+) (
   input  logic                clk,
   input  logic                reset,
   input  logic                scan_en,
@@ -15,6 +17,10 @@ module lfe_slice_port
 
   input  logic                issue,
   input  logic                other_issue,
+
+  input  logic                cut_p,
+  input  logic                cut_h,
+  input  logic [NUM_DEST-1:0] cut_mask,
 
   output logic                p_valid,
   output logic                p_new,
@@ -42,6 +48,8 @@ module lfe_slice_port
   logic [1:0] h_ahead_next;
   logic p_gclk;
   logic h_gclk;
+  logic p_load;
+  logic h_load;
 
   // ready comes from registers only, so the hold register takes the
   // request in P when a new one arrives behind it
@@ -82,26 +90,60 @@ module lfe_slice_port
   // request registers
   lfe_clock_gate u_p_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (p_load),
     .test_enable (scan_en),
     .gclk        (p_gclk)
   );
 
-  always_ff @(posedge p_gclk) begin
-    p_cell <= in_cell;
-    p_mask <= in_mask;
-  end
-
   lfe_clock_gate u_h_gate (
     .clk         (clk),
-    .enable      (p_to_h),
+    .enable      (h_load),
     .test_enable (scan_en),
     .gclk        (h_gclk)
   );
 
-  always_ff @(posedge h_gclk) begin
-    h_cell <= p_cell;
-    h_mask <= p_mask;
+  // A younger dequeue of the same cell leaves its destinations in the waiting request's mask
+  // instead of waiting behind it, so a dequeue never waits on a request that waits on the
+  // return port.
+  if (CUT) begin : g_cut
+    logic [NUM_DEST-1:0] p_cut;
+    logic [NUM_DEST-1:0] h_cut;
+
+    assign p_cut = cut_p ? cut_mask : '0;
+    assign h_cut = cut_h ? cut_mask : '0;
+    assign p_load = accept | cut_p;
+    assign h_load = p_to_h | cut_h;
+
+    always_ff @(posedge p_gclk) begin
+      if (accept) begin
+        p_cell <= in_cell;
+        p_mask <= in_mask;
+      end else begin
+        p_mask <= p_mask & ~p_cut;
+      end
+    end
+
+    always_ff @(posedge h_gclk) begin
+      if (p_to_h) begin
+        h_cell <= p_cell;
+        h_mask <= p_mask & ~p_cut;
+      end else begin
+        h_mask <= h_mask & ~h_cut;
+      end
+    end
+  end else begin : g_plain
+    assign p_load = accept;
+    assign h_load = p_to_h;
+
+    always_ff @(posedge p_gclk) begin
+      p_cell <= in_cell;
+      p_mask <= in_mask;
+    end
+
+    always_ff @(posedge h_gclk) begin
+      h_cell <= p_cell;
+      h_mask <= p_mask;
+    end
   end
 
 endmodule
