@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ref_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester holds both resets released for the whole shift, and test_mode takes them past
-# their synchronizers, so a reset edge timed here would be a path that never toggles.
-set_case_analysis 1 [get_ports {rst_n ref_rst_n}]
+# Both resets are asserted before a shift, held through it and released after it, and
+# test_mode takes them past their synchronizers, so they stand at their asserted level here.
+set_case_analysis 0 [get_ports {rst_n ref_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,7 +9,8 @@ CHAIN_LIMIT = 700
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
 INVERTER = re.compile(r"^(INV|CKINV)\w*x")
-TOP_INPUTS_HIGH = {"scan_en", "test_mode", "rst_n", "ref_rst_n"}
+TOP_INPUTS_HIGH = {"scan_en", "test_mode"}
+RESETS = {"rst_n", "ref_rst_n"}
 CLOCKS = {"clk", "ref_clk"}
 
 
@@ -194,6 +195,9 @@ def dut_instance(module):
             connections.append(f"    .{name}(clk)")
         elif name in TOP_INPUTS_HIGH:
             connections.append(f"    .{name}(1'b1)")
+        elif name in RESETS:
+            # both resets are asserted across a shift
+            connections.append(f"    .{name}(1'b0)")
         else:
             connections.append(f"    .{name}('0)")
     return "\n".join(lines + [",\n".join(connections), "  );", ""])
