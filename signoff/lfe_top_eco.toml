@@ -85,7 +85,7 @@ reason = "the capture valid flag is synchronized one stage deeper than the level
 scheme = "reset"
 from = ["rst_n", "ref_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain it reaches"
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain it reaches. In clk the reference reset synchronizer's output also asserts the link-state hold, which passes a two-stage synchronizer (u_link_state.u_hold_sync) before it gates the 192 link levels, the pending set and the replan request, so all of them see an assertion at the same edge"
 
 [[allow]]
 what = "unread_input"
