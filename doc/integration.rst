@@ -65,9 +65,9 @@ and need no balance between them.
 Ports
 =====
 
-============================  =================  ============================  ====================
+============================  =================  ============================  ===========================
 Interface                     Edge               Budget (external delay)       Clock
-============================  =================  ============================  ====================
+============================  =================  ============================  ===========================
 QM port groups 0 to 3         south, each under  330 ps in, 380 ps out         ``clk``
                               its slice
 route port                    south, between     330 ps in, 380 ps out         ``clk``
@@ -78,12 +78,14 @@ AHB-Lite slave                west               510 ps in and out             `
 ``link_down[191:0]``          north              2.9 ns in                     ``ref_clk``
 ``clk``, ``rst_n``            south centre
 ``ref_clk``, ``ref_rst_n``    north centre
-scan and ``test_mode``        east               250 ps in and out             ``clk``
-============================  =================  ============================  ====================
+``scan_in``, ``scan_out``     east               10 ps in and out              ``clk``, bit 63 ``ref_clk``
+``scan_en``, ``test_mode``    east               static, held by case
+============================  =================  ============================  ===========================
 
 The budgets are the specification's and count from the mean clock arrival at
-the registers on both sides. Hold is checked with 0 ps of external delay. In
-shift mode every port has 2 ns of external delay. The
+the registers on both sides. Hold is checked with 0 ps of external delay. The
+scan ports carry data only in shift mode, so their functional budget is a token
+10 ps. In shift mode every port has 2 ns of external delay. The
 QM ports enter the block under their slice, so the QM should place each group's
 port registers directly south of it.
 
@@ -131,11 +133,11 @@ Link layer and queue manager
 ============================
 
 ``link_down[i]`` must stay high through at least one rising edge of
-``ref_clk`` to be seen. A link that has gone down must then stay down, and the
-QM must queue no copy on it, until the plan for its failure has completed.
-The route port carries no plan number, so when a link comes back early, a
-copy of the earlier plan on it cannot be told from one of the next plan, and
-a destination can be sent twice. With ENABLE set, completion is visible to
+``ref_clk`` to be seen. The link layer and the QM send no copy on a link that
+has gone down until the plan for its failure has completed, even when the link
+is up again before then. The route port carries no plan number, so a copy of
+the earlier plan on a link that came back early cannot be told from one of the
+next plan, and a destination could be sent twice. With ENABLE set, completion is visible to
 software when PLAN_BUSY is 0 and the link's PENDING bit is clear after its
 LINK_DOWN bit was set.
 

@@ -26,8 +26,8 @@ Port           Dir    Width  Clock      Budget       Edge
 ``ref_rst_n``  in     1      async                   north centre
 ``test_mode``  in     1      static     case         east
 ``scan_en``    in     1      static     case         east
-``scan_in``    in     64     ``clk``    250 ps in    east
-``scan_out``   out    64     ``clk``    250 ps out   east
+``scan_in``    in     64     ``clk``    10 ps in     east
+``scan_out``   out    64     ``clk``    10 ps out    east
 =============  =====  =====  =========  ===========  ============
 
 ``clk`` is 1.0625 GHz (941.18 ps) and ``ref_clk`` 156.25 MHz (6.4 ns),
@@ -35,7 +35,9 @@ asynchronous to each other. Both resets are active low and may be asserted and
 released at any time. ``scan_en`` and ``test_mode`` are held by case analysis,
 at 0 in functional mode and at 1 in shift mode. In shift mode both clocks run at
 100 MHz or slower and every port has 2 ns of input or output delay, in place of
-the functional budgets listed here.
+the functional budgets listed here. The scan ports carry data only in shift
+mode, so their functional budget is a token 10 ps, and bit 63, the chain of the
+``ref_clk`` domain, is timed on ``ref_clk``.
 
 Link-down inputs
 ----------------
@@ -125,16 +127,20 @@ a hold register behind it, so a port holds up to two accepted requests that
 have not yet reached their bank. A request that does not go to its bank in its
 first cycle moves to the hold register, and ready is low while the hold
 register is occupied. A request waits while its bank is taken by a request of
-higher priority, while a dequeue write-back of its cell is in flight, while an
-older request of its cell waits in the other port, and, for an enqueue that is
-moved on arrival, while no list entry is free. After ``plan_close`` an enqueue
-also waits while a re-read of its cell is in flight in the slice. Ready is also low in reset and
-until initialisation is done (see Resets), and the enqueue port is closed
-during the route phase of a plan (see Route port).
+higher priority and while a dequeue write-back of its cell is in flight. An
+enqueue also waits while an older dequeue of its cell waits in the dequeue
+port, and, if it is moved on arrival, while no list entry is free. After
+``plan_close`` an enqueue also waits while a re-read of its cell is in flight
+in the slice. A dequeue does not wait for an older enqueue of its cell that is
+still waiting: it takes its destinations out of that enqueue's mask and leaves
+the port. No dequeue therefore waits on the return port. Ready is also low in
+reset and until initialisation is done (see Resets), and the enqueue port is
+closed during the route phase of a plan (see Route port).
 
 Each port passes its requests on in the order of acceptance. A request never
-overtakes an older request of the same cell in the other port, and of an
-enqueue and a dequeue accepted in the same cycle the enqueue is the older.
+takes effect before an older request of the same cell in the other port, and
+of an enqueue and a dequeue accepted in the same cycle the enqueue is the
+older.
 Requests of different cells may take effect in any order.
 
 Return port
@@ -217,8 +223,8 @@ while it does.
 1. Enqueue only a cell whose residue is empty, that is, a cell that has never
    been enqueued since the fabric reset or whose destinations have all been
    dequeued.
-2. Present a dequeue of a cell only after the enqueue of that cell has been
-   accepted.
+2. Present a dequeue of a cell only after, or in the cycle in which, the
+   enqueue of that cell is accepted.
 3. Dequeue a cell's destinations when their copies have been sent. A
    destination whose copy was not sent, because its link is down, must not be
    dequeued. Dequeuing destinations that the residue does not hold is
@@ -237,9 +243,10 @@ while it does.
 8. On a transferred copy, send the cell over ``ret_link`` to the destinations
    in ``ret_mask``, and dequeue them when sent. The copy does not clear the
    residue.
-9. Take no copy of a cell (``ret_ready`` high while ``ret_cell`` names it) in a
-   cycle in which a dequeue of that cell is presented and not yet accepted.
-   The engine cannot remove destinations that it has not been told about.
+9. Take no copy of a cell (``ret_ready`` high while ``ret_cell`` names it)
+   while the QM owes a dequeue of that cell that has not been accepted,
+   presented or not. The engine cannot remove destinations that it has not been
+   told about.
 10. Stream the load of every link group (see Load stream).
 
 An enqueue and a dequeue of the same cell may be presented in one cycle, and
@@ -273,9 +280,12 @@ Address          Name                    Access  Content
 Every other address is unmapped, 0x0038, 0x003C and 0x0058 to 0x0FFF
 included. ENABLE gates fault handling. While it is 0 the pending set is held
 empty and no plan starts. When it rises, every link whose held level is down
-enters the pending set. A plan that has started when ENABLE falls runs to
-completion. A link that comes up requests a replan of the stranded set, which
-starts a plan only when the stranded set is not empty.
+enters the pending set. If a deferred pass or a replan is outstanding when
+ENABLE rises, it runs first, and the down links form the next plan. A plan that
+has started when ENABLE falls runs to completion. A link that comes up requests
+a replan of the stranded set, which starts a plan only when the stranded set is
+not empty. A link that comes up while ENABLE is 0 still requests the replan,
+which starts once ENABLE is set.
 
 PLAN_BUSY is high from the start of a plan until PLAN_COUNT has been
 incremented, one cycle after the plan is complete. PLAN_COUNT counts plans
@@ -313,7 +323,7 @@ signals take about 2 cycles from one end to the other, so the top samples a
 status only from 8 cycles after the request that it answers. The slice's QM
 ports are the top's ports without the ``qmN_`` prefix, with 370 ps input and 420
 ps output delay at the slice pins. Each partition registers ``rst_n`` once at
-its edge. ``scan_in`` and ``scan_out`` have 450 ps in functional mode, and every
+its edge. ``scan_in`` and ``scan_out`` have 200 ps in functional mode, and every
 partition port has 2 ns in shift mode.
 
 Top and slice
@@ -483,8 +493,8 @@ copy is what the return port transfers.
    * - Two dequeues of one cell
      - The second waits for the first's write-back. Both clears apply.
    * - Dequeue of a cell whose accepted enqueue is not yet written
-     - The dequeue waits and the enqueue is written first. If the enqueue is
-       moved on arrival, its copies lack the dequeue's destinations.
+     - The enqueue is written as enqueue mask & ~dequeue mask. If the enqueue
+       is moved on arrival, its copies lack the dequeue's destinations.
    * - Enqueue and dequeue of one cell accepted in different cycles
      - They take effect in the order of acceptance.
    * - Enqueue and the sweep read of its entry
@@ -570,9 +580,9 @@ Fabric reset alone (``rst_n``)
 
 Reference reset alone (``ref_rst_n``)
    The capture registers carry no reset. Their valid flag is reset, and from
-   the assertion until the first capture after the release has passed the
-   synchronizers, the fabric side holds its last link levels and detects no
-   edge. A link whose level changed in that time gives its edge when the hold
+   the second ``clk`` edge after the assertion until the first capture after
+   the release has passed the synchronizers, the fabric side holds its last
+   link levels and detects no edge. A link whose level changed in that time gives its edge when the hold
    ends, and a link that went down and came up again within it is not seen.
    The fabric side keeps running.
 
@@ -586,9 +596,10 @@ Scan shift
    used, and software writes the tables again before it sets ENABLE.
 
 First cycle after a reset
-   A register access in the first cycle after ``rst_n`` is released takes
-   effect. A table access then completes with wait states, since the route map
-   unit leaves reset one cycle later. The QM ports open when initialisation is
+   An access whose address phase is at the first or second rising edge of
+   ``clk`` after ``rst_n`` is released gets OKAY and has no effect. From the
+   third edge on, a register access takes effect and a table access completes
+   with wait states. The QM ports open when initialisation is
    done, about 260 cycles after the release. A link-down edge in the first
    cycle after ``ref_rst_n`` is released is detected when the hold ends.
 

@@ -188,6 +188,9 @@ Properties:
 The model leaves out the route map unit's deferral past eight alternates,
 load buckets other than equal, more than one slice, the AHB-Lite table port,
 resets, and the synchronizer lag between the QM's view of a link and the top's.
+A failed link that comes up before the plan for its failure has completed is
+kept down in the model until then, so the engine's handling of that case
+(Interface, QM obligations, rule 7) is not checked here.
 
 
 Pipeline model
@@ -366,9 +369,10 @@ plan.
        The next plan, for link 1, sweeps cell 1 and returns destination 0
        again. The route port carries no plan number, so neither the QM nor
        the slice can tell a copy of the earlier plan from one of the later.
-     - A failed link stays down, carrying no copy, until the plan that moves
-       its destinations has completed (top idle with the link no longer
-       pending). This is an obligation of the link layer and the QM.
+     - The link layer and the QM send no copy on a link that has gone down
+       until the plan for its failure has completed (top idle with the link
+       no longer pending), even when the link is up again before then. This
+       is an obligation of the link layer and the QM.
    * - MC3
      - Link 2, an alternate of plan 1, fails before the QM accepts its route
        beat. The beat gives destination 1 a route to link 2 again. Plan 2

@@ -195,11 +195,18 @@ request, so each port issues in order.
 Every request carries an age, which is the number of requests of the other
 port that are older and not yet issued. It is taken at acceptance and counted
 down as the other port issues. An enqueue accepted in the same cycle as a
-dequeue counts as the older. A request whose age is not zero waits while an
-older request of the other port names its cell, so the younger of two requests
-of one cell always waits (MC7). A request also waits while a dequeue of its
-cell is in the read, data or W stage, so at most one dequeue of a cell is
-open and a recycled cell index is never overwritten by an old write-back.
+dequeue counts as the older. An enqueue whose age is not zero waits while an
+older dequeue names its cell (MC7). A dequeue at the head of its port whose age
+is not zero and whose cell an older enqueue names is merged into the youngest
+such enqueue instead: its mask is cleared from the enqueue's P or hold
+register, and it leaves the port without a bank access. Only in a cycle in
+which that enqueue is granted its bank does the dequeue wait, and it then
+issues behind the write. The merge keeps every dequeue independent of the
+return port, because a moved enqueue that waits for a list credit waits for a
+copy to be taken, and the QM takes no copy of a cell while it owes a dequeue
+of that cell (MC10). A request also waits while a dequeue of its cell is in the read, data
+or W stage, so at most one dequeue of a cell is open and a recycled cell index
+is never overwritten by an old write-back.
 
 Sweep
 -----
@@ -264,7 +271,7 @@ Dequeues
 A dequeue is read from its bank into W and written back as W & ~mask. A
 dequeue or an enqueue of a cell whose write-back is still in flight waits in
 its port until the write-back lands, and a dequeue of a cell whose accepted
-enqueue is still waiting waits for it (see Ports).
+enqueue is still waiting is merged into it (see Ports).
 
 No sweep read or re-read is issued for a cell whose dequeue is in its P or
 hold register or in the read, data or W stage, and none for a bank that takes
@@ -292,7 +299,8 @@ enqueue waits in its port while no credit or slot is free.
 
 The re-read of a moved enqueue waits for any dequeue of its cell like every
 other read, so a dequeue behind the enqueue reaches the bank first and its
-destinations are not in the copies. An enqueue is not moved while a re-read of
+destinations are not in the copies. A dequeue merged into the enqueue has
+already cleared them from its mask. An enqueue is not moved while a re-read of
 its cell is pending in a slot or as a stale read at R, because that re-read
 will read its mask. One slot per cell thus gives an older stale read of a cell
 and the move of its new enqueue a single read (MC4).
@@ -548,9 +556,10 @@ the partition edge before fanning it out.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz or slower. In ``func``, ``scan_en`` is held at 0 by case
-analysis. ``test_mode`` bypasses the reset synchronizers, and both resets are held
-released by case analysis in ``shift``, because the tester does not toggle them while it
-shifts. The bypass is an ``AO22x1`` and an ``INVx1`` kept through synthesis, so that
+analysis. ``test_mode`` bypasses the reset synchronizers. Both resets are
+asserted before a shift, held through it and released after it, as Interface
+requires, so ``shift`` holds them asserted by case analysis. The bypass is an
+``AO22x1`` and an ``INVx1`` kept through synthesis, so that
 with ``test_mode`` at 0 the raw reset reaches only the synchronizer's two flops. Clock gates are
 ``ICGx1`` cells behind ``lfe_clock_gate`` with their test enable driven by
 ``scan_en``. The R register has its own clock gate.
@@ -781,10 +790,11 @@ mean clock arrival at the registers.
      - 450 ps
      - 450 ps of the 710 ps path between levels lie outside the partition
    * - ``scan_in``, ``scan_out``
-     - 450 ps, 2 ns
-     - 450 ps, 2 ns
-     - as the other partition ports in functional mode, and a fifth of the 10 ns
-       cycle in shift mode, where every port has 2 ns
+     - 200 ps, 2 ns
+     - 200 ps, 2 ns
+     - in functional mode they carry no data, and the top's wire to its east
+       edge takes the rest of the cycle; in shift mode a fifth of the 10 ns
+       cycle, where every port has 2 ns
 
 Power and IR drop
 -----------------
