@@ -259,8 +259,9 @@ run by ``make model``. Timing and placement runs are recorded in ``runs/``.
      - A dequeue of a recycled cell passes the held enqueue of that cell,
        reads the old residue, and the enqueue overwrites its write-back.
      - serious
-     - Each port register carries an age, and the younger request of a cell
-       waits (Specification, Slice).
+     - Each port register carries an age. An enqueue waits for an older
+       dequeue of its cell, and a dequeue is merged into an older enqueue of
+       its cell that still waits (Specification, Slice).
      - slice pipeline model, ``deq_collide``
    * - MC9
      - Slice as built. A moved enqueue's re-read slot outlives plan_close,

@@ -615,7 +615,9 @@ MC5       the ECO clears the mask of every open dequeue of the cell, which in
           bank (The ECO)
 MC6       no request reaches a bank before initialisation has landed
           (Slice, Plan and status)
-MC7       the younger of two requests of one cell waits (Slice, Ports)
+MC7       a request never takes effect before an older request of its cell:
+          an enqueue waits for an older dequeue, and a dequeue is merged into
+          an older enqueue that still waits (Slice, Ports)
 MC9       after ``plan_close`` an enqueue waits for the reads of its cell at
           the bank and a stale one in R, and its write clears the cell's
           re-read slot
