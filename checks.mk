@@ -17,6 +17,7 @@ PARTITION_LEVELS := lfe_slice lfe_route_map
 
 include tools/scan_sim.mk
 include tools/xcheck.mk
+include tools/link_state_sim.mk
 
 # latest stage of a level, or the one named by CHECK_STAGE
 STAGES := 3_place 4_cts 5_route 6_final
@@ -75,6 +76,18 @@ xcheck:
 
 xcheck-bad:
 	! ( $(call xcheck_simulation,$(CHECKS)/xcheck/bad,rtl/lfe_pkg.sv tests/cases/xcheck_bad/lfe_top.sv) )
+
+# link state across a reference reset asserted at a link edge, whose flops see it at different edges
+# The case must fail with a verdict, so that a run that could not start does not pass it.
+LINK_STATE_COMMON = rtl/lfe_pkg.sv rtl/lfe_sync.sv rtl/lfe_reset_sync.sv
+.PHONY: link-state link-state-bad
+link-state:
+	$(call link_state_simulation,$(CHECKS)/link_state/rtl,$(LINK_STATE_COMMON) rtl/lfe_top_link_state.sv)
+	grep -q "^link state: .*, 0 failed" $(CHECKS)/link_state/rtl/simulation.log
+
+link-state-bad:
+	! ( $(call link_state_simulation,$(CHECKS)/link_state/bad,$(LINK_STATE_COMMON) tests/cases/link_state_bad/lfe_top_link_state.sv) )
+	grep -Eq "^link state: .*, [1-9][0-9]* failed" $(CHECKS)/link_state/bad/simulation.log
 
 # flat timing of the routed levels, every mode at the slow and fast corners
 NLDM = $(PLATFORM_DIR)/lib/NLDM

@@ -40,6 +40,8 @@ for level in lfe_top lfe_slice lfe_route_map; do
 done
 
 step lint make lint
+step link_state make link-state
+step link_state_bad_case make link-state-bad
 step gpl_slice make gpl-slice
 step floorplan_slice make check-floorplan-gpl
 step floorplan_bad_case make check-floorplan-bad
