@@ -172,11 +172,11 @@ check-eco-nets-bad:
 	! python3 scripts/eco_net_diff.py $(ECO_NETS_BAD)/base.def $(ECO_NETS_BAD)/eco.def
 
 # every check above on the latest stage, then the floorplan check, which holds utilization and channels
-OWN_CHECKS = scan-sim xcheck flat-timing check-vt check-clock check-floorplan
+OWN_CHECKS = scan-sim xcheck link-state flat-timing check-vt check-clock check-floorplan
 .PHONY: own-checks own-checks-bad
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
 
-own-checks-bad: scan-sim-bad xcheck-bad flat-timing-bad check-vt-bad check-clock-bad check-eco-nets-bad
+own-checks-bad: scan-sim-bad xcheck-bad link-state-bad flat-timing-bad check-vt-bad check-clock-bad check-eco-nets-bad

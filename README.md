@@ -82,7 +82,7 @@ Open:
 | `make eco`, `make eco-route` | the ECO's patched sources under `build/eco/`, and its layout from the routed base slice, routed under the held wiring of every untouched net |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock latencies of every level of both revisions into `build/handoff/base/` and `build/handoff/eco/`, described in [doc/integration.rst](doc/integration.rst) |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on all five configurations, the own checks on both revisions and the ECO nets check (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make own-checks`, `make check-eco-nets` | scan shift, four-state reset run, flat timing, SLVT share, clock tree and floorplan checks on the latest layouts (`REVISION=eco` for the ECO revision), and the comparison of the ECO slice's nets with the base's, which fails if a net that kept its pins was routed anew |
+| `make own-checks`, `make check-eco-nets` | scan shift, four-state reset run, link state across a reference reset, flat timing, SLVT share, clock tree and floorplan checks on the latest layouts (`REVISION=eco` for the ECO revision), and the comparison of the ECO slice's nets with the base's, which fails if a net that kept its pins was routed anew |
 | `make bench`, `make early`, `make model` | the testbench of every level and the early constraint checks through the sign-off command, and the Murphi models of the protocols (outside CI, needs `rumur`) |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts, OpenROAD,
