@@ -15,14 +15,23 @@ MODEL_RUNS := \
   pipeline_rtl_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,PROGRESS=true,ENQUEUES=1:pass \
   pipeline_rtl_eco:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,ECO=true:pass \
   pipeline_rtl_eco_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,ECO=true,PROGRESS=true,ENQUEUES=1:pass \
+  pipeline_rtl_one_bank:lfe_slice_pipeline:RTL_REREAD=true,BANKS=1,CELLS=2,ENQUEUES=3:pass \
+  pipeline_list1_progress:lfe_slice_pipeline:CELLS=2,LIST_DEPTH=1,OWED=2,PROGRESS=true:pass \
+  pipeline_eco_list1_progress:lfe_slice_pipeline:CELLS=2,LIST_DEPTH=1,OWED=2,ECO=true,PROGRESS=true:pass \
+  pipeline_rtl_list1_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=2,LIST_DEPTH=1,PROGRESS=true:pass \
+  pipeline_rtl_eco_list1_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=2,LIST_DEPTH=1,ECO=true,PROGRESS=true:pass \
+  pipeline_rtl_list1_owed_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=2,LIST_DEPTH=1,PLANS=1,OWED=2,PROGRESS=true:pass \
+  pipeline_rtl_eco_list1_owed_progress:lfe_slice_pipeline:RTL_REREAD=true,CELLS=2,LIST_DEPTH=1,PLANS=1,OWED=2,ECO=true,PROGRESS=true:pass \
   messages_no_route_hold:lfe_messages:MUTANT=2:fail \
   pipeline_no_enqueue_wait:lfe_slice_pipeline:MUTANT=3:fail \
-  pipeline_rtl_move_pending:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,MUTANT=7:fail \
+  pipeline_rtl_move_pending:lfe_slice_pipeline:RTL_REREAD=true,BANKS=1,CELLS=2,ENQUEUES=3,MUTANT=7:fail \
   pipeline_rtl_read_owned:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,MUTANT=8:fail \
   pipeline_rtl_no_close_wait:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,MUTANT=9:fail \
   pipeline_rtl_no_slot_clear:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,MUTANT=10:fail \
   pipeline_rtl_eco_no_clear:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,ECO=true,MUTANT=11:fail \
-  pipeline_rtl_eco_hit_holds_move:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,ECO=true,MUTANT=12:fail
+  pipeline_rtl_eco_hit_holds_move:lfe_slice_pipeline:RTL_REREAD=true,CELLS=3,ECO=true,MUTANT=12:fail \
+  pipeline_dequeue_waits:lfe_slice_pipeline:CELLS=2,LIST_DEPTH=1,OWED=2,PROGRESS=true,MUTANT=13:fail \
+  pipeline_rtl_dequeue_waits:lfe_slice_pipeline:RTL_REREAD=true,CELLS=2,LIST_DEPTH=1,PROGRESS=true,MUTANT=13:fail
 
 .PHONY: model
 model:

@@ -8,6 +8,9 @@ const
   PLANS: 2;
   ENQUEUES: 2;
 
+  -- dequeues that the QM owes at once (1 or 2), the oldest presented and held until accepted
+  OWED: 1;
+
   -- true adds the progress property, which takes a smaller ENQUEUES to finish in time
   PROGRESS: false;
   SETTLE: 2;
@@ -55,7 +58,6 @@ type
     valid: boolean;
     cell: cell_t;
     mask: mask_t;
-    after_dequeue: boolean;
   end;
 
   dequeue_t: record
@@ -134,6 +136,7 @@ var
   -- queue manager inputs for this cycle
   enq_in: request_t;
   deq_in: request_t;
+  deq_next: request_t;
 
   -- port registers
   enq_port: enqueue_t;
@@ -391,6 +394,16 @@ begin
   return open;
 end;
 
+-- a dequeue of the cell between its bank read and the landing of its write-back
+function write_back_open(c: cell_t): boolean;
+begin
+  return (w.valid & w.cell = c) |
+         exists i: bank_t do
+           ((pin[i].op = OP_DEQ_READ | pin[i].op = OP_DEQ_WRITE) & pin[i].cell = c) |
+           (sram[i].op = OP_DEQ_READ & sram[i].cell = c)
+         endexists;
+end;
+
 function replay_pending(c: cell_t): boolean;
 var
   found: boolean;
@@ -521,10 +534,10 @@ startstate
 begin
   clear_request(enq_in);
   clear_request(deq_in);
+  clear_request(deq_next);
   enq_port.valid := false;
   undefine enq_port.cell;
   undefine enq_port.mask;
-  undefine enq_port.after_dequeue;
   deq_port.valid := false;
   undefine deq_port.fresh;
   undefine deq_port.behind_enqueue;
@@ -683,6 +696,7 @@ end;
 procedure present_inputs(enq_choice: enq_choice_t; deq_choice: deq_choice_t);
 var
   c: cell_t;
+  m: mask_t;
 begin
   if enq_choice != 0 then
     c := enq_choice - 1;
@@ -694,14 +708,33 @@ begin
       enqueues := enqueues - 1;
     endif;
   endif;
+  -- owed dequeues are presented in order
+  if !deq_in.valid & deq_next.valid then
+    deq_in := deq_next;
+    clear_request(deq_next);
+  endif;
   if deq_choice != 0 then
     c := deq_choice_cell(deq_choice);
-    if band(truth[c], deq_choice_mask(deq_choice)) != 0 & !(enq_in.valid & enq_in.cell = c) then
-      deq_in.valid := true;
-      deq_in.cell := c;
-      deq_in.mask := deq_choice_mask(deq_choice);
+    m := deq_choice_mask(deq_choice);
+    if band(truth[c], m) != 0 & !(enq_in.valid & enq_in.cell = c) &
+       !(deq_in.valid & deq_in.cell = c & deq_in.mask = m) then
+      if !deq_in.valid then
+        deq_in.valid := true;
+        deq_in.cell := c;
+        deq_in.mask := m;
+      else
+        deq_next.valid := true;
+        deq_next.cell := c;
+        deq_next.mask := m;
+      endif;
     endif;
   endif;
+end;
+
+-- the QM takes no copy of a cell while it owes a dequeue of that cell, presented or not
+function copy_owed(): boolean;
+begin
+  return (deq_in.valid & deq_in.cell = ret.cell) | (deq_next.valid & deq_next.cell = ret.cell);
 end;
 
 -- one fabric clock edge, with the queue manager's inputs for the next cycle
@@ -710,9 +743,9 @@ ruleset enq_choice: enq_choice_t; deq_choice: deq_choice_t; ret_ready: boolean; 
 rule "clock"
   !RTL_REREAD & top != T_DONE &
   (enq_choice = 0 | (!enq_in.valid & enqueues > 0)) &
-  (deq_choice = 0 | !deq_in.valid) &
+  (deq_choice = 0 | !deq_in.valid | (OWED = 2 & !deq_next.valid)) &
   (!beat_ready | top = T_ROUTE) &
-  (!ret_ready | ret.valid)
+  (!ret_ready | (ret.valid & !copy_owed()))
 ==>
 var
   deq_fresh: boolean;
@@ -723,6 +756,7 @@ var
   deq_accept: boolean;
   enq_grant: boolean;
   deq_grant: boolean;
+  deq_merge: boolean;
   busy: array[bank_t] of boolean;
   next_pin: array[bank_t] of pin_t;
   credits: -8..8;
@@ -854,11 +888,10 @@ begin
   if enq_port.valid then
     c := enq_port.cell;
     b := bank_of(c);
-    enq_grant := !busy[b] & !dequeue_open(c);
-    if !enq_port.after_dequeue & deq_port.valid then
-      if deq_port.cell = c & deq_port.behind_enqueue then
-        enq_grant := !busy[b];
-      endif;
+    -- an enqueue waits for the older dequeues of its cell only
+    enq_grant := !busy[b] & !write_back_open(c);
+    if deq_port.valid & !deq_port.behind_enqueue then
+      if deq_port.cell = c then enq_grant := false; endif;
     endif;
     if enq_grant & window & (pointer > c) then
       arrival := band(enq_port.mask, moved_set);
@@ -883,9 +916,18 @@ begin
     endif;
   endif;
 
+  -- a dequeue behind a waiting enqueue of its cell takes its destinations out of its mask and leaves
+  deq_merge := false;
+  if deq_port.valid & enq_port.valid & MUTANT != 3 & MUTANT != 13 then
+    if deq_port.behind_enqueue & enq_port.cell = deq_port.cell & !enq_grant then
+      deq_merge := true;
+      enq_port.mask := bclr(enq_port.mask, deq_port.mask);
+    endif;
+  endif;
+
   -- port acceptance, the reference follows the handshake
   enq_accept := enq_in.valid & init_done() & !hold & (!enq_port.valid | enq_grant);
-  deq_accept := deq_in.valid & init_done() & (!deq_port.valid | deq_grant);
+  deq_accept := deq_in.valid & init_done() & (!deq_port.valid | deq_grant | deq_merge);
 
   -- L stage: the sweep entry in R, the enqueue moved on arrival, the fresh dequeue
   r_replay := false;
@@ -1085,16 +1127,18 @@ begin
     enq_port.valid := false;
     undefine enq_port.cell;
     undefine enq_port.mask;
-    undefine enq_port.after_dequeue;
   endif;
-  if deq_grant then
+  if deq_grant | deq_merge then
     deq_port.valid := false;
     undefine deq_port.fresh;
-  undefine deq_port.behind_enqueue;
+    undefine deq_port.behind_enqueue;
     undefine deq_port.cell;
     undefine deq_port.mask;
   elsif deq_port.valid then
     deq_port.fresh := false;
+    if enq_grant then
+      deq_port.behind_enqueue := false;
+    endif;
   endif;
 
   if enq_accept then
@@ -1102,7 +1146,6 @@ begin
     enq_port.valid := true;
     enq_port.cell := c;
     enq_port.mask := enq_in.mask;
-    enq_port.after_dequeue := dequeue_open(c);
     reference_enqueue(c, enq_in.mask);
     clear_request(enq_in);
   endif;
@@ -1123,9 +1166,9 @@ end;
 rule "clock, slice as built"
   RTL_REREAD & top != T_DONE &
   (enq_choice = 0 | (!enq_in.valid & enqueues > 0)) &
-  (deq_choice = 0 | !deq_in.valid) &
+  (deq_choice = 0 | !deq_in.valid | (OWED = 2 & !deq_next.valid)) &
   (!beat_ready | top = T_ROUTE) &
-  (!ret_ready | ret.valid)
+  (!ret_ready | (ret.valid & !copy_owed()))
 ==>
 var
   deq_new: boolean;
@@ -1161,6 +1204,10 @@ var
   clash: boolean;
   enq_grant: boolean;
   deq_grant: boolean;
+  deq_merge: boolean;
+  deq_issue: boolean;
+  cut_p: boolean;
+  cut_h: boolean;
   arrival_grant: boolean;
   slot_drop: boolean;
   drop_index: reread_t;
@@ -1349,6 +1396,33 @@ begin
   enq_grant := enq_want & !(clash & deq_turn);
   deq_grant := deq_want & !(clash & !deq_turn);
   arrival_grant := enq_grant & enq_arrival;
+
+  -- A dequeue behind a waiting enqueue of its cell takes its destinations out of the
+  -- youngest such enqueue's mask and leaves its port, so that it never waits on a list
+  -- credit. It waits one cycle only when that enqueue is granted its bank now.
+  cut_p := false;
+  cut_h := false;
+  if deq_head.valid & MUTANT != 13 then
+    c := deq_head.cell;
+    if deq_head.ahead = 2 & enq_h.valid & enq_p.valid then
+      cut_p := enq_p.cell = c;
+    endif;
+    if !cut_p & deq_head.ahead != 0 then
+      if enq_h.valid then
+        cut_h := enq_h.cell = c & !enq_grant;
+      else
+        cut_p := enq_p.cell = c & !enq_grant;
+      endif;
+    endif;
+  endif;
+  deq_merge := cut_p | cut_h;
+  deq_issue := deq_grant | deq_merge;
+  if cut_p then
+    enq_p.mask := bclr(enq_p.mask, deq_head.mask);
+  endif;
+  if cut_h then
+    enq_h.mask := bclr(enq_h.mask, deq_head.mask);
+  endif;
 
   -- after plan_close an enqueue write clears the re-read slot of its cell, which
   -- would read the new mask, and frees its credit a cycle late (MC9)
@@ -1613,16 +1687,16 @@ begin
 
   -- ports, each request counting the older requests of the other port
   remain := 0;
-  if deq_p.valid & !(deq_grant & !deq_h.valid) then remain := remain + 1; endif;
-  if deq_h.valid & !deq_grant then remain := remain + 1; endif;
+  if deq_p.valid & !(deq_issue & !deq_h.valid) then remain := remain + 1; endif;
+  if deq_h.valid & !deq_issue then remain := remain + 1; endif;
   enq_in_ahead := remain;
   remain := 0;
   if enq_p.valid & !(enq_grant & !enq_h.valid) then remain := remain + 1; endif;
   if enq_h.valid & !enq_grant then remain := remain + 1; endif;
   if enq_accept then remain := remain + 1; endif;
   deq_in_ahead := remain;
-  port_step(enq_p, enq_h, enq_grant, deq_grant);
-  port_step(deq_p, deq_h, deq_grant, enq_grant);
+  port_step(enq_p, enq_h, enq_grant, deq_issue);
+  port_step(deq_p, deq_h, deq_issue, enq_grant);
 
   if enq_accept then
     enq_p.valid := true;
