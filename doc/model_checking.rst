@@ -208,6 +208,13 @@ port register, and its write-back lands five edges after that at the
 earliest. Banks power up holding ones so that a missed initialisation write is
 seen.
 
+An enqueue waits for the older dequeues of its cell. A dequeue accepted behind
+an enqueue of its cell that still waits in its port register takes its
+destinations out of that enqueue's mask and leaves its port without a bank
+access, as if the enqueue had been written and the dequeue applied. It waits
+only in a cycle in which the enqueue is granted its bank, and its list update
+is made as for any other dequeue (MC10).
+
 One rule fires per clock edge. Its parameters are the QM's inputs for the next
 cycle (a new enqueue, a new dequeue, ``ret_ready`` and the acceptance of the
 last route beat), so that every interleaving of requests with the pipeline
@@ -215,6 +222,11 @@ cycle is covered. A top sequencer issues two plans in a row: plan 1 puts
 destination 0 in group 0 and destination 1 in group 1, plan 2 puts both in
 group 0. Its pulses take effect at the next edge and it reads status two edges
 later.
+
+The QM holds a presented dequeue until it is accepted and takes no copy of a
+cell (``ret_ready`` high while the return register holds that cell) while it
+owes a dequeue of that cell, presented or not. It owes one dequeue at a time,
+or two with ``OWED`` set to 2, of which it presents the older.
 
 A reference runs beside the pipeline. It holds each cell's residue as seen at
 the ports, the destinations that the current plan must return and those
@@ -233,7 +245,7 @@ Properties:
   that cell is pending (residues correct).
 * plan_load, route_hold and plan_close arrive only in the states that expect
   them.
-* In the progress configuration, the top completes both plans from every
+* In the progress configurations, the top completes every plan from every
   reachable state (no deadlock or livelock).
 
 The first pipeline configuration, with enqueues of any mask, dequeues of any
@@ -242,8 +254,15 @@ after 30 minutes. To finish within five minutes the model was cut down:
 enqueues carry every destination, dequeues carry one destination, at most two
 enqueues are presented in a run, and the progress property is checked with
 one enqueue, because its second pass over the states runs at about a
-thousand states a second. The model leaves out resets in mid-traffic, list
-depths other than two, more than two groups, AHB-Lite and scan, and the
+thousand states a second. A second set of progress configurations presents
+two enqueues on two cells, one in each bank, with a list of one entry. This is
+the smallest size at which a moved enqueue that waits for a credit, a dequeue
+of its cell and a copy of the other cell meet (MC10). The slice as built
+finishes with two owed dequeues only with one plan. These configurations leave
+out a wait that needs a second list entry, a third cell or a third enqueue, and
+in the slice as built a second owed dequeue together with the second plan. The
+model leaves out resets in mid-traffic, list depths other than one and two,
+more than two owed dequeues, more than two groups, AHB-Lite and scan, and the
 physical timing of the 50 ps early bank clock.
 
 
@@ -253,11 +272,17 @@ Slice as built
 With ``RTL_REREAD`` set, the pipeline model follows the slice RTL cycle by
 cycle in place of its own move on arrival, read issue and bank order. Every
 other part of the model, the reference and the properties are unchanged, and
-the progress property is checked as before with one enqueue. The following
-parts of the RTL are modelled as built:
+the progress property is checked as before. The following parts of the RTL are
+modelled as built:
 
 * Each port has its P register and a hold register, with the port age and the
-  wait for a dequeue of the cell in the read, data or W stage.
+  wait for a dequeue of the cell in the read, data or W stage. An enqueue
+  waits while its age counts an older dequeue of its cell. The dequeue at the
+  head of its port whose age counts an older, still waiting enqueue of its
+  cell takes its destinations out of the youngest such enqueue's mask, in P or
+  hold, and leaves the port without a bank access. It waits only in a cycle in
+  which that enqueue is granted its bank, and its list and return register
+  update in its first P cycle is unchanged (MC10).
 * The bank order is write-back, re-read slot, pointer, and then enqueue write
   and dequeue read taking turns. A moved enqueue that finds no credit and the
   pointer take turns for credits.
@@ -287,8 +312,10 @@ become assertions: a stale read or a moved enqueue that finds no free slot,
 both taking the same slot, a credit returned twice, and a list entry written
 without a credit. To finish within five minutes the configuration runs with
 three cells (cells 0 and 2 share bank 0), so requests still meet on one cell
-and on one bank. The initialisation timing is the model's own, one
-cycle later than the RTL's.
+and on one bank. A second configuration puts two cells in one bank and
+presents three enqueues, so that a cell can be queued, emptied and queued
+again while another cell's write-back takes the bank. The initialisation
+timing is the model's own, one cycle later than the RTL's.
 
 Every property holds, including progress. Without the MC9 rule the slice as
 built failed with MC9 (see Findings), and each half of the rule removed
@@ -420,8 +447,11 @@ plan.
        younger dequeue pass the held enqueue. It read the old zero residue,
        and the enqueue then overwrote its write-back.
      - Each port register holds an age bit (enqueue behind a dequeue of its
-       cell, dequeue behind an enqueue of its cell), and the younger request
-       always waits for the older one.
+       cell, dequeue behind an enqueue of its cell). An enqueue waits for the
+       older dequeue of its cell. A dequeue behind a waiting enqueue of its
+       cell takes its destinations out of that enqueue's mask and leaves its
+       port without a bank access, and it waits only in a cycle in which the
+       enqueue is granted its bank (MC10).
    * - MC9
      - Pipeline, slice as built, plan 2. An enqueue of cell 0 is moved on
        arrival and its re-read slot waits behind two dequeues that empty the
@@ -437,6 +467,31 @@ plan.
        of its cell. The old cell is free, so that re-read would find nothing
        to move. Waiting for the slot as well deadlocks: a dequeue of the new
        cell waits behind the enqueue and holds the re-read back.
+   * - MC10
+     - Pipeline, slice as built, a list of one entry, plan 1, with the younger
+       of two requests of one cell always waiting. Cell 1 is enqueued with
+       both destinations before the pointer reaches it. Cell 0 is enqueued
+       after the pointer has passed it while the pointer's read of cell 1
+       holds the only credit, so the enqueue is to be moved on arrival and
+       waits for a credit in the hold register. Dequeue (0, destination 1)
+       is accepted behind it and moves to the hold register, so ``deq_ready``
+       falls. The read of cell 1 enters the list, and the head loads the copy
+       (cell 1, group 0, destination 0) while the entry keeps group 1 and its
+       credit. The QM presents dequeue (1, destination 1), which is never
+       accepted, and takes no copy of cell 1 while it owes that dequeue. No
+       credit returns and the plan never completes. The model's own pipeline
+       stops in the same way when the QM presents dequeue (0, destination 0)
+       and owes the dequeue of cell 1 behind it. With one owed dequeue it
+       stops through a replay, which holds the only credit and is not issued
+       while the dequeue behind the enqueue is open.
+     - A dequeue never waits on an enqueue of its cell. The dequeue behind a
+       waiting enqueue of its cell takes its destinations out of the youngest
+       such enqueue's mask, in P or hold, and leaves its port without a bank
+       access, as if the enqueue had been written and the dequeue applied. It
+       waits only in a cycle in which that enqueue is granted its bank, and
+       its list and return register update in its first P cycle is
+       unchanged. A moved enqueue that waits for a credit then holds neither
+       the dequeue port nor, through the QM, the return port.
 
 Two more counterexamples came from faults of the model alone: a read of an
 unset pulse in the message model's pulse queue, and a route beat read from an
