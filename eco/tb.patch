@@ -1,6 +1,6 @@
 --- a/tb/lfe_tb.sv
 +++ b/tb/lfe_tb.sv
-@@ -453,7 +453,7 @@
+@@ -483,7 +483,7 @@
      end
  
      // the AHB-Lite registers reset at the first edge of rst_n
@@ -9,7 +9,7 @@
        fail("AHB slave not ready and OKAY in reset");
      end
      if (rst_n && !ports_open && enq_ready == '1 && deq_ready == '1) begin
-@@ -613,7 +613,8 @@
+@@ -655,7 +655,8 @@
            fail($sformatf("AHB transfer to %h never completed", ahb_data_request.address));
          end
        end
@@ -19,7 +19,7 @@
        fail("AHB slave not ready and OKAY with no transfer in its data phase");
      end
      if (ahb_address_valid && ahb_hreadyout) begin
-@@ -1460,6 +1461,8 @@
+@@ -1663,6 +1664,8 @@
        fail($sformatf("with one re-read slot held the sweep returned at most %0d copies in %0d cycles", best, span));
      end
  
@@ -28,7 +28,7 @@
      // park the pointer on a full list, then release it with one copy taken in cycle r, which frees the credit
      // for the read of the next cell in r + 1. Dequeues of that cell and the two after it, each one cycle behind
      // the read, leave three stale reads in the slots, and the last one is held past the end of the sweep.
-@@ -1488,30 +1491,469 @@
+@@ -1691,30 +1694,469 @@
        offset_check($sformatf("stale-read dequeue of slice 0 cell %0d accepted", next + i), cycle, resume + 2 + i);
      end
  
@@ -508,7 +508,7 @@
    endtask
  
    // tests
-@@ -2530,6 +2972,12 @@
+@@ -2876,6 +3318,12 @@
      wait_enqueues(0);
      wait_dequeues(0);
      offset_check("MC9 D2 accepted", deq_taken_cycle[0], last + 6);
