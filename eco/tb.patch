@@ -513,11 +513,11 @@
      wait_dequeues(0);
      offset_check("MC9 D2 accepted", deq_taken_cycle[0], last + 6);
 +
-+    // the read of c is still at the bank, so E2 is held in n + 6 and n + 7 and granted in n + 8, and D2 waits
-+    // behind it
++    // the read of c is still at the bank, so E2 is held in n + 6 and n + 7 and granted in n + 8, and D2 is
++    // merged into it in n + 7 and keeps the dequeue port open
 +    await_cycle(last + 13);
 +    ready_check("MC9 E2 held for the read at the bank", 1'b1, last + 6, "10011");
-+    ready_check("MC9 D2 held behind E2", 1'b0, last + 7, "10011");
++    ready_check("MC9 D2 merged into E2", 1'b0, last + 7, "11111");
      wait_idle();
      check_registers();
      set_links(link_down & ~links_of(FAILED));
