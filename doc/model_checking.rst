@@ -26,7 +26,8 @@ Configurations are selected by constants at the head of each model, which
 ``make model`` rewrites in a copy: ``ECO`` (base design or ECO revision),
 ``MUTANT`` (0 for the specified design, any other value breaks exactly one
 rule), and in the pipeline model ``PROGRESS``, ``ENQUEUES``, ``CELLS``,
-and ``RTL_REREAD`` (the slice as built).
+``BANKS``, ``LIST_DEPTH``, ``PLANS``, ``OWED`` (dequeues that the QM may owe at
+once) and ``RTL_REREAD`` (the slice as built).
 
 .. list-table:: Last run of ``make model`` (10 min 23 s of runs)
    :header-rows: 1
@@ -350,9 +351,10 @@ them as follows.
 * The QM routes a cell by the routes that it holds when the enqueue is
   accepted, not when it is presented, and presents a dequeue of a cell only
   after that cell's enqueue was accepted.
-* The QM does not accept a return copy of a cell while it presents a dequeue
-  of that cell. Without this rule a destination that the QM has sent, but
-  whose dequeue the slice has not yet taken, is returned and sent again.
+* The QM does not accept a return copy of a cell while it owes a dequeue of
+  that cell, presented or not. Without this rule a destination that the QM has
+  sent, but whose dequeue the slice has not yet taken, is returned and sent
+  again.
 
 The rules about the QM are QM obligations in Interface. The slice as built
 takes two of the other choices differently, both within what Interface leaves
@@ -544,9 +546,19 @@ fails. The runs used before the last edits of each model give the following.
      - returned destination already dequeued
      - 1,454
    * - pipeline
-     - dequeue waits behind an accepted enqueue of its cell
+     - dequeue behind an accepted enqueue of its cell waits for it or is
+       merged into it
      - residue differs from the reference
      - 4,268
+   * - pipeline, list of one entry
+     - dequeue is merged into a waiting enqueue of its cell instead of
+       waiting behind it (MC10)
+     - liveness: no plan completes
+     - 247,028
+   * - pipeline, slice as built, list of one entry
+     - as above (MC10)
+     - liveness: no plan completes
+     - 310,598
    * - pipeline
      - top waits for enq_quiet before the route beats
      - moved destination never returned
@@ -559,10 +571,10 @@ fails. The runs used before the last edits of each model give the following.
      - ECO clears both open dequeue masks (MC5)
      - returned destination already dequeued
      - 2,465
-   * - pipeline, slice as built
+   * - pipeline, slice as built, one bank of two cells, three enqueues
      - no move while a re-read of the cell is pending
      - destination returned twice
-     - 265,813
+     - 598,060
    * - pipeline, slice as built
      - no read of a cell whose dequeue is in P or hold
      - returned destination already dequeued

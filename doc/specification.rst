@@ -622,6 +622,9 @@ MC9       after ``plan_close`` an enqueue waits for the reads of its cell at
           the bank and a stale one in R, and its write clears the cell's
           re-read slot
           (Slice, Enqueues)
+MC10      no dequeue waits on an enqueue of its cell that waits for a list
+          credit, since the QM may not take the copy that frees one (Slice,
+          Ports)
 ========  ================================================================
 
 The slice as built differs from the pipeline model in two choices that
