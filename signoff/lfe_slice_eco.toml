@@ -16,8 +16,8 @@ gds = "$flow/lfe_slice_eco/6_final.gds"
 [frozen]
 start = "$flow/lfe_slice_eco/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["u_read.r_mask*", "u_read.r_stale", "_36510_"]
-reason = "The ECO changes the next state of r_mask and r_stale, so the logic of those registers differs from the base's. _36510_ drove the data input of r_stale, which the ECO holds low, and is swept as dead logic."
+except = ["u_read.r_mask*", "u_read.r_stale", "_36945_"]
+reason = "The ECO changes the next state of r_mask and r_stale, so the logic of those registers differs from the base's. _36945_ drove the data input of r_stale, which the ECO holds low, and is swept as dead logic."
 
 [[goal]]
 figure = "eco_cells"
