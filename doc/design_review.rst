@@ -8,8 +8,11 @@ failure across the whole design by working concrete cases through it: ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). Only
 faults that could be shown with a failing case were kept. The plan was then
 fixed. A second round on the refined slice pipeline and sequencer found five
-more cases (S), and the model checking that followed found eight (MC). The
-table keeps every finding, its fix and the test or run that covers it. The
+more cases (S), and the model checking that followed found eight (MC). A
+deadlock between the dequeue port and the return port was found after layout
+with a queue manager that keeps the revised obligation 9, and the pipeline model
+then showed it too (MC10). The table keeps every finding, its fix and the test
+or run that covers it. The
 ECO was worked through later in the same way, and its five cases (E) are kept
 in their own section.
 
@@ -274,6 +277,18 @@ run by ``make model``. Timing and placement runs are recorded in ``runs/``.
        (Specification, Slice).
      - slice pipeline model (slice as built, passes, and fails without
        either half of the rule)
+   * - MC10
+     - A moved enqueue waits for a list credit with ``ret_ready`` low, a
+       dequeue of its cell waits behind it in the hold register, and
+       ``deq_ready`` falls. A QM that takes no copy of a cell while it owes a
+       dequeue of that cell never takes the list head's copy, so no credit
+       returns and the slice stops.
+     - serious
+     - A dequeue behind a waiting enqueue of its cell is merged into it and
+       leaves its port (Specification, Slice).
+     - ``list_full`` (held dequeue case), ``random`` (strict queue manager),
+       slice pipeline model (progress, list of one entry, fails with the old
+       wait)
 
 
 ECO review

@@ -14,42 +14,42 @@ Clocks and latencies
 =================================================  =========  ==========================  ==========================
 Figure                                             Limit      Base (slow corner)          ECO revision (slow corner)
 =================================================  =========  ==========================  ==========================
-``clk`` insertion, top clock pin to any flop       595 ps     384.2 to 463.7 ps           384.2 to 470.4 ps
-``clk`` insertion, top pin to a partition pin      245 ps     185.4 to 233.2 ps           185.4 to 233.2 ps
-``clk`` insertion, partition pin to any flop       350 ps     276.0 ps (slice)            282.7 ps (slice)
-``ref_clk`` insertion, top clock pin to any flop   595 ps     95.0 to 100.3 ps            95.0 to 100.3 ps
-skew across the hierarchy                          100 ps     79.5 ps                     86.2 ps
-skew inside a partition                            80 ps      34.7 ps (slice)             34.4 ps (slice)
+``clk`` insertion, top clock pin to any flop       595 ps     396.8 to 453.2 ps           396.8 to 456.2 ps
+``clk`` insertion, top pin to a partition pin      245 ps     176.1 to 241.4 ps           176.1 to 241.4 ps
+``clk`` insertion, partition pin to any flop       350 ps     271.7 ps (slice)            277.8 ps (slice)
+``ref_clk`` insertion, top clock pin to any flop   595 ps     91.4 to 98.5 ps             91.4 to 98.5 ps
+skew across the hierarchy                          100 ps     56.4 ps                     59.4 ps
+skew inside a partition                            80 ps      35.2 ps (slice)             31.8 ps (slice)
 =================================================  =========  ==========================  ==========================
 
-The figures come from ``make check-clock`` on the layouts of runs route-06 (the top) and
-route-03 (the partitions), and eco-04 for the ECO revision's slice, with each level's own
-extraction. The hand-off gives the latencies that the neighbours balance to,
+The figures come from ``make check-clock`` on the layouts of run route-07 (the slice and
+the top), route-03 (the route map unit) and eco-05 (the ECO revision's slice), with each
+level's own extraction. The hand-off gives the latencies that the neighbours balance to,
 from the top's ``clk`` pin, in ``clock_latencies_slow.txt`` and ``_fast``:
 
 ===========================================  ======================  ======================
 Registers                                    Slow corner (ps)        Fast corner (ps)
 ===========================================  ======================  ======================
-top's own registers of ``clk``               384.2 to 431.1          238.2 to 269.7
-QM port registers of slice 0                 427.5 to 447.4          259.5 to 283.0
-QM port registers of slice 1                 429.8 to 449.7          261.8 to 285.3
-QM port registers of slice 2                 429.2 to 449.1          261.2 to 284.7
-QM port registers of slice 3                 428.1 to 448.0          260.1 to 283.6
-every register of slices 0 to 3              426.7 to 463.7          258.4 to 288.1
-every register of the route map unit         411.0 to 445.0          247.1 to 268.8
-top's own registers of ``ref_clk``           95.0 to 100.3           55.5 to 60.6
+top's own registers of ``clk``               396.8 to 433.0          249.1 to 269.9
+QM port registers of slice 0                 417.7 to 446.4          255.9 to 277.3
+QM port registers of slice 1                 417.2 to 445.9          255.5 to 276.9
+QM port registers of slice 2                 415.9 to 444.6          253.9 to 275.3
+QM port registers of slice 3                 418.2 to 446.9          256.1 to 277.5
+every register of slices 0 to 3              412.6 to 450.1          252.4 to 280.4
+every register of the route map unit         419.2 to 453.2          252.2 to 273.9
+top's own registers of ``ref_clk``           91.4 to 98.5            52.9 to 59.6
 ===========================================  ======================  ======================
 
 These are the base revision's figures. The ECO revision has the same clock tree, but the
-held wiring of its new nets runs beside the slice's clock wires and adds 6 to 7 ps of
-insertion inside the slice (eco-04). Its slice registers read as follows, and every other
+held wiring of its new nets runs beside the slice's clock wires and adds 6 to 10 ps of
+insertion inside the slice (eco-05). Its slice registers read as follows, and every other
 row is as above. Its own file is written with its hand-off.
 
 ===========================================  ======================  ======================
 Registers                                    Slow corner (ps)        Fast corner (ps)
 ===========================================  ======================  ======================
-QM port registers of slices 0 to 3           433.7 to 461.2          263.2 to 292.4
-every register of slices 0 to 3              433.7 to 470.4          262.4 to 293.4
+QM port registers of slices 0 to 3           423.8 to 453.2          258.0 to 281.5
+every register of slices 0 to 3              422.1 to 456.2          256.9 to 284.1
 ===========================================  ======================  ======================
 
 The QM and the link-layer tiles have 350 ps of insertion inside, the same as a
@@ -105,11 +105,12 @@ Chains            Level                   Clock        Length
 ================  ======================  ===========  =================
 12s to 12s+11     slice s (s = 0 to 3)    ``clk``      496 or 497 flops
 48 to 55          route map unit          ``clk``      589 or 590 flops
-56 to 62          top                     ``clk``      388 to 393 flops
+56 to 62          top                     ``clk``      390 to 393 flops
 63                top                     ``ref_clk``  193 flops
 ================  ======================  ===========  =================
 
-The lengths come from the scan shift check of run route-03.
+The lengths come from the scan shift check on the layouts of run route-07, which shifts
+with both resets asserted.
 
 
 Resets
@@ -179,7 +180,7 @@ map unit and 0.92% in the top's own grid.
 Revisions
 =========
 
-Two revisions are handed over, built from one frozen base, the routed slice of run route-03.
+Two revisions are handed over, built from one frozen base, the routed slice of run route-07.
 
 * The base revision is the design as placed and routed from the RTL.
 * The ECO revision keeps a sweep read that a dequeue of its cell meets in the bank, and

@@ -29,7 +29,8 @@ rule), and in the pipeline model ``PROGRESS``, ``ENQUEUES``, ``CELLS``,
 ``BANKS``, ``LIST_DEPTH``, ``PLANS``, ``OWED`` (dequeues that the QM may owe at
 once) and ``RTL_REREAD`` (the slice as built).
 
-.. list-table:: Last run of ``make model`` (10 min 23 s of runs)
+.. list-table:: Last run of ``make model`` (30 min 57 s of runs, 37 min 53 s of wall time,
+   with sign-off runs sharing the machine)
    :header-rows: 1
 
    * - Configuration
@@ -43,103 +44,163 @@ once) and ``RTL_REREAD`` (the slice as built).
      - pass
      - 124,022
      - 386,074
-     - 3 s
+     - 4 s
    * - pipeline, base design
      - pass
      - pass
-     - 1,124,216
-     - 10,254,595
-     - 117 s
+     - 1,132,934
+     - 10,136,301
+     - 151 s
    * - pipeline, ECO revision
      - pass
      - pass
-     - 1,014,638
-     - 9,434,767
-     - 95 s
+     - 1,005,199
+     - 9,201,353
+     - 117 s
    * - pipeline, progress (one enqueue)
      - pass
      - pass
-     - 12,209
-     - 107,968
-     - 3 s
+     - 12,206
+     - 106,673
+     - 5 s
    * - pipeline, slice as built
      - pass
      - pass
-     - 1,431,313
-     - 10,069,240
-     - 115 s
+     - 1,394,102
+     - 9,648,235
+     - 184 s
    * - pipeline, slice as built, progress (one enqueue)
      - pass
      - pass
-     - 17,692
-     - 123,508
-     - 8 s
+     - 17,397
+     - 120,282
+     - 11 s
    * - pipeline, slice as built with the ECO
      - pass
      - pass
-     - 1,238,266
-     - 8,793,167
-     - 95 s
+     - 1,223,978
+     - 8,533,717
+     - 181 s
    * - pipeline, slice as built with the ECO, progress (one enqueue)
      - pass
      - pass
-     - 16,501
-     - 115,759
-     - 7 s
+     - 16,278
+     - 112,791
+     - 9 s
+   * - pipeline, slice as built, one bank of two cells, three enqueues
+     - pass
+     - pass
+     - 1,489,224
+     - 9,549,475
+     - 130 s
+   * - pipeline, progress, list of one entry, QM owing up to two dequeues
+     - pass
+     - pass
+     - 261,362
+     - 1,852,857
+     - 118 s
+   * - pipeline, ECO revision, progress, list of one entry, QM owing up to two
+       dequeues
+     - pass
+     - pass
+     - 256,040
+     - 1,830,251
+     - 148 s
+   * - pipeline, slice as built, progress, list of one entry
+     - pass
+     - pass
+     - 313,299
+     - 1,616,923
+     - 118 s
+   * - pipeline, slice as built with the ECO, progress, list of one entry
+     - pass
+     - pass
+     - 293,723
+     - 1,512,268
+     - 70 s
+   * - pipeline, slice as built, progress, list of one entry, QM owing up to
+       two dequeues, one plan
+     - pass
+     - pass
+     - 311,099
+     - 2,131,616
+     - 76 s
+   * - pipeline, slice as built with the ECO, progress, list of one entry, QM
+       owing up to two dequeues, one plan
+     - pass
+     - pass
+     - 287,860
+     - 1,970,322
+     - 54 s
    * - message model without route_hold (``MUTANT=2``)
      - fail
      - fail
-     - 2,015
-     - 4,591
+     - 16,934
+     - 47,016
      - 0 s
-   * - pipeline without the dequeue-behind-enqueue wait (``MUTANT=3``)
+   * - pipeline with a dequeue that neither waits for nor merges into an older
+       enqueue of its cell (``MUTANT=3``)
      - fail
      - fail
-     - 14,670
-     - 64,764
+     - 14,491
+     - 65,123
      - 1 s
-   * - slice as built, enqueue moved while a re-read of its cell is pending
-       (``MUTANT=7``)
+   * - slice as built, one bank of two cells, enqueue moved while a re-read of
+       its cell is pending (``MUTANT=7``)
      - fail
      - fail
-     - 968,242
-     - 6,495,744
+     - 1,374,542
+     - 8,425,424
      - 68 s
    * - slice as built, sweep read of a cell whose dequeue waits in its port
        (``MUTANT=8``)
      - fail
      - fail
-     - 4,234
-     - 14,183
+     - 565
+     - 1,928
      - 0 s
    * - slice as built, enqueue after plan_close not held for the reads of its
        cell (``MUTANT=9``)
      - fail
      - fail
-     - 455,394
-     - 2,609,931
-     - 28 s
+     - 787,669
+     - 4,924,844
+     - 61 s
    * - slice as built, re-read slot not cleared by an enqueue after plan_close
        (``MUTANT=10``)
      - fail
      - fail
-     - 1,067,244
-     - 7,490,306
-     - 79 s
+     - 1,392,015
+     - 9,622,060
+     - 126 s
    * - slice as built with the ECO, hit read kept without its clear
        (``MUTANT=11``)
      - fail
      - fail
-     - 3,812
-     - 12,234
-     - 0 s
+     - 4,419
+     - 14,011
+     - 1 s
    * - slice as built with the ECO, kept read holding off a move
        (``MUTANT=12``)
      - fail
      - fail
-     - 89,556
-     - 385,972
+     - 62,310
+     - 269,750
      - 4 s
+   * - pipeline, progress, list of one entry, QM owing up to two dequeues,
+       dequeue waiting behind a waiting enqueue of its cell (``MUTANT=13``)
+     - fail
+     - fail
+     - 247,028
+     - 1,757,824
+     - 98 s
+   * - slice as built, progress, list of one entry, dequeue waiting behind a
+       waiting enqueue of its cell (``MUTANT=13``)
+     - fail
+     - fail
+     - 310,598
+     - 1,601,894
+     - 122 s
 
 State counts of a run on two threads vary by a few percent between runs,
 because the threads share the search. A failing run stops at the first error
@@ -606,8 +667,9 @@ Each counterexample above is specified as a directed case of the top-level
 testbench. The slice cases are run on slice 0 with the plan of the model (two
 alternates, one destination each) unless stated otherwise. The testbench does
 not run them as written. The nearest runs are ``enq_window`` (MC1, MC4, MC9),
-``deq_collide`` (MC7), ``fabric_reset`` (MC6), and ``stranded`` and
-``multi_plan`` (MC8).
+``deq_collide`` (MC7), ``fabric_reset`` (MC6), ``stranded`` and
+``multi_plan`` (MC8), and the held dequeue case at the end of ``list_full``
+and the strict queue manager at the end of ``random`` (MC10).
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +720,8 @@ not run them as written. The nearest runs are ``enq_window`` (MC1, MC4, MC9),
      - Dequeue the last destination of cell c, present the enqueue of c in
        the next cycle, and the dequeue (c, destination 0) in the cycle after
        the enqueue is accepted.
-     - The enqueue is written after the old write-back and the new dequeue
-       after the enqueue. The residue of c ends with destination 1 only.
+     - The enqueue is written after the old write-back, without the new
+       dequeue's destination. The residue of c ends with destination 1 only.
    * - MC9
      - Both destinations in group 0. Cycle n: the enqueue (c, both
        destinations) is granted behind the pointer and moved on arrival.
@@ -671,6 +733,14 @@ not run them as written. The nearest runs are ``enq_window`` (MC1, MC4, MC9),
      - No copy of c after plan_close. The residue of c ends with destination
        1 only. Without the MC9 rule the slice returned (c, group 0,
        destination 1) at edge n+21.
+   * - MC10
+     - One alternate, ``ret_ready`` low, the list filled by the sweep with
+       the copy of a cell c on the return port. An enqueue of a cell that
+       the pointer has passed, moved on arrival, waits for a credit, and a
+       dequeue of that cell is accepted behind it. The QM then presents a
+       dequeue of c and takes no copy of c while it owes that dequeue.
+     - The dequeue of c is accepted, the QM takes the copy and the plan
+       completes, with every owed destination returned once.
    * - MC8
      - A plan whose failed link leaves every destination stranded, then a
        second fault while ``ret_ready`` is held low during the first plan's
