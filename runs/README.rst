@@ -423,3 +423,39 @@ derate, so every figure that crosses a bank is an estimate.
      - not recomputed
      - 443.23 x 324.00
      - `<route-06.rst>`_
+   * - route-07
+     - slice, dequeue merged into a waiting enqueue
+     - 6_final
+     - +59.1
+     - 0
+     - +6.5
+     - 79 edges (1 track each over the reserve)
+     - 0
+     - 28,950
+     - 49.7 / 54.2
+     - 96.77 x 192.24
+     - `<route-07.rst>`_, `<signoff-07.rst>`_
+   * - route-07
+     - top, reference reset hold through a synchronizer
+     - 6_final
+     - +42.0
+     - 0
+     - +6.7
+     - 2 edges (1 track each over the reserve)
+     - 0
+     - 24,160 (497 hold buffers)
+     - not recomputed
+     - 443.23 x 324.00
+     - `<route-07.rst>`_, `<signoff-07.rst>`_
+   * - eco-05
+     - ECO slice on route-07's slice, held wiring
+     - 6_final
+     - +25.3
+     - 0
+     - +6.0
+     - not judged
+     - 0
+     - 29,132 (183 added)
+     - 49.7 / 54.2
+     - 96.77 x 192.24
+     - `<eco-05.rst>`_, `<signoff-07.rst>`_
