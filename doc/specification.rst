@@ -875,8 +875,8 @@ next-state functions of ``r_mask`` and ``r_stale`` change.
 
 The patch adds one gate level at R's input for each of the 128 mask bits.
 P's mask already fans out to every list entry between R and the south edge,
-so it reaches R without new long wires. Synthesis gives 21,300 cells against
-the base's 21,223, with the same 5,963 registers. At most 250 cells may be
+so it reaches R without new long wires. Synthesis gives 21,631 cells against
+the base's 21,455, with the same 5,963 registers. At most 250 cells may be
 added or moved.
 
 The macros, the clock tree, the route map unit and the top stay frozen, and

@@ -531,3 +531,62 @@ the lines given above. The slice's survivors are now 6, 21, 96, 101 and 103, arg
 survivors and Survivors of the ECO revision, and the top has none. The gate-level runs
 were not repeated with this patch. The new checks count cycles of the same kind as the offset
 checks that already pass there, but that they hold on the netlists is not shown.
+
+Draw after the dequeue merge
+----------------------------
+
+The dequeue merge (commit 439a783) and the reference reset's hold synchronizer changed the RTL
+that the draws read, so signoff-07 drew again with the testbench that adds the held dequeue case
+and the strict queue manager. The figures are those of signoff-07 at commit 855bff8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw of 30 (85% needed)
+     - control draw of 20 (70% needed)
+     - lines, branches
+   * - slice
+     - 27
+     - 17
+     - 100%, 100%
+   * - route map unit
+     - 29, 2 set aside
+     - 19
+     - 100%, 100%
+   * - slice, ECO revision
+     - 28
+     - 16
+     - 98.4%, 98.4%
+   * - top
+     - 28, 2 set aside
+     - 20
+     - not read
+   * - top, ECO revision
+     - 29, 2 set aside
+     - 20
+     - not read
+
+The top's survivors are 10 (``wb_cell[4]`` inverted in ``enq_wb_open`` of slice 0) and 23
+(``lfe_sync.sv:19``, a constant bit of the output stage's index inverted in
+``u_link_state.u_valid_sync``, so the capture valid flag reaches the hold one stage early), and
+the ECO top's is 23. Neither has a case yet.
+
+Without the new cases the slice's draw catches 26 of 30 and 16 of 20. The held dequeue case
+catches mutant 2 (``enq_cut_h`` in ``lfe_slice_order.sv``) and mutant 108 (``deq_head_valid``),
+both in the merge's own logic.
+
+The slice's survivors are 7, 21 and 23 in the draw of 30 and 97, 103 and 106 in the control
+draw. 7 (``plan_write`` stuck at 1 in group 2's gate enable), 23, 97, 103 and 106 are the
+survivors 6, 23, 97, 103 and 106 of the earlier draw, argued under Remaining survivors. 21
+(``u_sweep.pending`` stuck at 0, ``lfe_slice_sweep.sv:281``) was caught in ``enq_window`` before
+the merge. That case's enqueue met the re-read slot of its cell while a younger dequeue of the
+cell waited behind it, and that dequeue is now merged into the enqueue. Read from the case, and
+not shown by a run, the case then no longer reaches the state in which the mutant moves the
+enqueue a second time. It has no new case yet.
+
+The ECO slice's survivors are 7 and 21 (``deq_here`` of bank 0 stuck at 1) in the draw of 30 and
+96, 101, 103 and 107 in the control draw. All but 107 are the base slice's survivors under other
+numbers. 107 (``u_enq_port.accept`` stuck at 1 as the select of P's age) loads P's age from the
+port's input in every cycle, which by its text gives a waiting enqueue in P the age of whatever
+request is offered next. It has no case yet.

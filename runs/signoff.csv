@@ -25,18 +25,18 @@ lfe_slice,bench_failover_cycles,1191
 lfe_slice,bench_failover_four_cycles,1066
 lfe_slice,bench_power_from_ns,20593
 lfe_slice,bench_power_to_ns,29573
-lfe_slice,cell_area_um2,4309.67
+lfe_slice,cell_area_um2,4336.28
 lfe_slice,core_area_um2,17983.1
 lfe_slice,die_area_um2,18602.7
 lfe_slice,excepted_endpoints,0
 lfe_slice,exceptions,2
-lfe_slice,hold_slack_ns,0.007102
+lfe_slice,hold_slack_ns,0.006529
 lfe_slice,period_ns,0.94118
-lfe_slice,power_mw,34.1238
-lfe_slice,setup_slack_ns,0.048241
-lfe_slice,synth_cells,21219
-lfe_slice,timed_endpoints,25486
-lfe_slice,wire_length_um,326373
+lfe_slice,power_mw,34.1041
+lfe_slice,setup_slack_ns,0.059071
+lfe_slice,synth_cells,21455
+lfe_slice,timed_endpoints,25494
+lfe_slice,wire_length_um,336447
 lfe_slice_eco,bench_cycles,36885
 lfe_slice_eco,bench_dense_block_cycles,128
 lfe_slice_eco,bench_deq_failover_cycles,1364
@@ -44,19 +44,19 @@ lfe_slice_eco,bench_failover_cycles,1191
 lfe_slice_eco,bench_failover_four_cycles,1066
 lfe_slice_eco,bench_power_from_ns,20593
 lfe_slice_eco,bench_power_to_ns,31277
-lfe_slice_eco,cell_area_um2,4326.08
+lfe_slice_eco,cell_area_um2,4353.79
 lfe_slice_eco,core_area_um2,17983.1
 lfe_slice_eco,die_area_um2,18602.7
-lfe_slice_eco,eco_cells,164
+lfe_slice_eco,eco_cells,183
 lfe_slice_eco,excepted_endpoints,0
 lfe_slice_eco,exceptions,2
-lfe_slice_eco,hold_slack_ns,0.006802
+lfe_slice_eco,hold_slack_ns,0.006001
 lfe_slice_eco,period_ns,0.94118
-lfe_slice_eco,power_mw,34.3319
-lfe_slice_eco,setup_slack_ns,0.040984
-lfe_slice_eco,synth_cells,21296
-lfe_slice_eco,timed_endpoints,25484
-lfe_slice_eco,wire_length_um,339913
+lfe_slice_eco,power_mw,34.3008
+lfe_slice_eco,setup_slack_ns,0.025252
+lfe_slice_eco,synth_cells,21631
+lfe_slice_eco,timed_endpoints,25492
+lfe_slice_eco,wire_length_um,347593
 lfe_top,bench_cycles,35078
 lfe_top,bench_dense_block_cycles,128
 lfe_top,bench_deq_failover_cycles,1370

@@ -7,39 +7,46 @@ and returns one copy per alternate to the output queue manager, so that no desti
 cell twice. It is built on ASAP7 at 1.0625 GHz with 20 SRAM macros, as the slice (`lfe_slice`,
 placed four times), the route map unit (`lfe_route_map`) and the top (`lfe_top`). In its ECO
 revision a dequeue that hits the entry being swept clears its destinations from the read data,
-and `make eco-route` applies this change to the routed base slice of run route-03.
+and `make eco-route` applies this change to the routed base slice of run route-07.
 
 <img src="doc/images/lfe_top_routed.png" alt="routed top" width="480">
 
-The routed top of run route-06 (release 1.2), with the four slices on the south edge.
+The routed top of run route-07, with the four slices on the south edge.
 
 ## Targets and measured results
 
-Release 1.2 is commit 359d106. Its figures come from its release run signoff-06
-([runs/signoff-06.rst](runs/signoff-06.rst)) and its own checks, unless the last column names
-another run. Earlier releases' figures and the comparisons with them are in the run records.
+The figures below are those of commit 855bff8, the slice and the top laid out again after two
+RTL fixes (route-07, eco-05), from its sign-off run signoff-07
+([runs/signoff-07.rst](runs/signoff-07.rst)) and its own checks, unless the last column names
+another run. signoff-07 gave SIGNOFF FAIL at every configuration on one gate-level case of the
+testbench, which the testbench fix of dbb8716 mends at RTL level (see Status). Release 1.2
+(commit 359d106, signoff-06) is the last release signed off, and its figures are in its record.
+The tops' runs of signoff-07 were still in DRC when this landed, so the top's setup and hold are
+those of sign-off's slack check on the same layout in the working checkout, and the tops' other
+checks are given as passed or not without their figures.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +48.2 ps, route map unit +27.5 ps, top +46.1 ps, flat +9.5 ps | slice +41.0 ps, top +46.1 ps, flat +9.5 ps | sign-off slack check, `make flat-timing` |
-| hold at FF | slack >= 0 | slice +7.1 ps, route map unit +6.2 ps, top +8.3 ps, flat +6.8 ps | slice +6.8 ps, top +7.1 ps, flat +6.8 ps | sign-off slack check, `make flat-timing` |
+| fabric clock, setup at SS, 5% OCV | 941.18 ps, slack >= 0 | slice +59.1 ps, route map unit +27.5 ps, top +42.0 ps, flat +9.5 ps | slice +25.3 ps, top passed, figure not read, flat +3.5 ps | sign-off slack check, `make flat-timing` |
+| hold at FF | slack >= 0 | slice +6.5 ps, route map unit +6.2 ps, top +6.7 ps, flat +6.8 ps | slice +6.0 ps, top passed, figure not read, flat +6.8 ps | sign-off slack check, `make flat-timing` |
 | `failover_cycles` (one link serving all 128 destinations, 1,024 cells, one alternate) | at most 1,300 cycles | 1,191 cycles (1,066 with four destinations on the link) | 1,191 cycles (1,066) | bench `+test=workload` |
-| insertion inside a partition | at most 350 ps | slice 241.3 to 276.0 ps, route map unit 177.8 to 211.8 ps | slice 248.3 to 282.7 ps | `make check-clock` |
-| insertion from the top's pin | at most 595 ps | 384.2 to 463.7 ps (`clk`), 95.0 to 100.3 ps (`ref_clk`) | 384.2 to 470.4 ps (`clk`) | `make check-clock` |
-| skew inside a partition, across the hierarchy | 80 ps, 100 ps | slice 34.7 ps, route map unit 34.0 ps, hierarchy 79.5 ps | slice 34.4 ps, hierarchy 86.2 ps | `make check-clock` |
-| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 15.3 ps, route map unit 15.7 ps, top 27.5 ps | slice 16.8 ps, top 27.5 ps | sign-off clocks check |
-| slew at SS | at most 320 ps | slice 241.3 ps, route map unit 183.0 ps, top 276.6 ps, no pin over | slice 284.4 ps, top 276.6 ps | sign-off electrical check |
-| SLVT share | at most 28% of cells | slice 0.9%, whole design 0.7% | slice 0.9%, whole design 0.7% | `make check-vt` |
-| ECO cells added plus moved | at most 250 | | 164 added, none moved | eco-04, `lfe_slice_eco` goals |
-| ECO nets | only touched nets rerouted | | 422 nets differ, none of 27,707 held nets rerouted | eco-04, `make check-eco-nets` |
-| top's slew, setup and wire-length buffers, hold buffers | | 2,173 and 1,154 | as the base | route-06 |
-| top's instances without taps and fill, cell area | | 12,720 (12,715 standard cells and the five partitions), 1,978.5 um2 | as the base | route-06, signoff-06 |
-| global routing edges over the reserve, top | | 1 | as the base | route-06 |
-| static IR drop | 3% per rail, 2% in a partition, 1% share at the top | slice 0.52%, route map unit 0.37%, top 0.92% | slice 0.52%, top 0.92% | sign-off IR check |
-| DRC and LVS | no class of error beyond a stock block's | pass at every level | pass at every level | sign-off DRC and LVS checks |
-| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top 99.5/99.4% | slice 98.3/98.3%, top 99.0/98.9% | sign-off coverage check |
-| mutants caught, all and control | at least 85%, control draw 70% | slice 28 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice 28 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | sign-off mutants check, [runs/mutants.rst](runs/mutants.rst) |
-| whole design power, workload at TT | | 163.9 mW, of which the top's own cells take 2.7 mW | 164.7 mW | sign-off power check |
+| insertion inside a partition | at most 350 ps | slice 236.5 to 271.7 ps, route map unit 177.8 to 211.8 ps | slice 246.0 to 277.8 ps | `make check-clock` |
+| insertion from the top's pin | at most 595 ps | 396.8 to 453.2 ps (`clk`), 91.4 to 98.5 ps (`ref_clk`) | 396.8 to 456.2 ps (`clk`) | `make check-clock` |
+| skew inside a partition, across the hierarchy | 80 ps, 100 ps | slice 35.2 ps, route map unit 34.0 ps, hierarchy 56.4 ps | slice 31.8 ps, hierarchy 59.4 ps | `make check-clock` |
+| port registers from the mean clock arrival | 5% of the period (47.1 ps) | slice 14.7 ps, route map unit 15.7 ps, top passed | slice 12.8 ps, top passed | sign-off clocks check |
+| slew at SS | at most 320 ps | slice 279.3 ps, route map unit 183.0 ps, top passed, no pin over | slice 280.2 ps, top passed | sign-off electrical check |
+| SLVT share | at most 28% of cells | slice 1.0%, whole design 0.7% | slice 1.0%, whole design 0.7% | `make check-vt` |
+| ECO cells added plus moved | at most 250 | | 183 added, none moved | eco-05, `lfe_slice_eco` goals |
+| ECO nets | only touched nets rerouted | | 441 nets differ, none of 27,485 held nets rerouted | eco-05, `make check-eco-nets` |
+| top's slew, setup and wire-length buffers, hold buffers | | 2,170 and 497 | as the base | route-07 |
+| top's instances without taps and fill | | 12,153 | as the base | route-07 |
+| global routing edges over the reserve, slice and top | | 79 and 2, one track each | as the base | route-07 |
+| static IR drop | 3% per rail, 2% in a partition, 1% share at the top | slice 0.53%, route map unit 0.37%, top passed | slice 0.53%, top passed | sign-off IR check |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes at every level, DRC at the partitions; the tops' DRC had not ended when this landed | as the base | sign-off DRC and LVS checks |
+| coverage, lines and branches | at least 90% | slice 100/100%, route map unit 100/100%, top passed | slice 98.4/98.4%, top passed | sign-off coverage check |
+| mutants caught, all and control | at least 85%, control draw 70% | slice 27 of 30 and 17 of 20, route map unit 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | slice 28 of 30 and 16 of 20, top 29 of 30 and 20 of 20 | sign-off mutants check, [runs/mutants.rst](runs/mutants.rst) |
+| gate-level runs, 24 a configuration | all pass | 22 of 24 at every configuration: `list_full` fails on both netlists from every start | as the base | sign-off gatesim check |
+| whole design power, workload at TT | | the power check passed at the tops; the figure is in the report, which had not been written when this landed | as the base | sign-off power check |
 
 ## Releases
 
@@ -52,26 +59,31 @@ A release is named by its commit and checked out by it (`git checkout 359d106`).
 | 1.1 | a19f468 | signoff-05 | The ECO is routed under the held wiring of every untouched net (eco-04), its surviving mutants are caught, and the top is rebuilt without the router's crosstalk repair (route-04). |
 | 1.2 | 359d106 | signoff-06 | The top alone, with the global route stage's surplus hold pads taken out (route-06). |
 
+The layouts of 855bff8 (route-07, eco-05) have no release yet.
+
 ## Status
 
 Closed:
 
-* Release 1.2 is signed off. Its run rebuilt every layout byte for byte and gave SIGNOFF PASS at all five configurations, and the own checks of both revisions and the ECO nets check passed (signoff-06). Release 1.1 was signed off the same way (signoff-05).
-* The RTL is frozen at commit 8446294, and a later change needs a reason from a report, a review or a failing test. The ECO lives only as patches in `eco/`, which make applies to a copy under `build/eco/`.
-* The ECO reroutes only the nets that it touches, and the 19 nets isolated from their new loads keep at least 57.9 ps of setup and 25.9 ps of hold, with a worst slew of 154.6 ps, on sign-off's extraction (eco-04).
-* The ECO revision's four surviving mutants that were not equivalent (slice 2, 10 and 107, top 10) are caught by checks in the ECO testbench patch (signoff-06, [runs/mutants.rst](runs/mutants.rst)).
-* The top's repair buffers were traced to their causes and reduced to 2,173 slew, setup and wire-length buffers and 1,154 hold buffers (route-04, route-06).
+* A slice no longer stops when the QM holds a dequeue of the cell on the return port while a moved enqueue waits for a list credit. A dequeue behind a waiting enqueue of its cell is merged into it and leaves its port (commit 439a783). The held dequeue case at the end of `list_full` and the strict queue manager at the end of both `random` runs fail on the old RTL in both revisions and pass on the new one, and the pipeline model's progress property fails with the old rule (MC10, [doc/model_checking.rst](doc/model_checking.rst)).
+* The reference reset's hold passes a two-stage synchronizer before it gates the link registers (commit 42cc40d), so they all see an assertion at one edge. `make link-state` models an assertion seen at different edges and fails on the old module (9 of 120 cases) and passes on the new one.
+* Shift mode holds both resets asserted, in the top's shift constraints and in the scan shift check, which passes at all three levels (route-07).
+* The slice and the top were laid out again and rebuilt byte for byte on a fresh clone, and the ECO was applied to the new frozen base, rerouting only the nets that it touches (route-07, eco-05, signoff-07).
+* In signoff-07 every check other than the gate-level runs passed at the three partitions, and at the two tops every check that had ended (all but DRC, goals, levels and record). The own checks of both revisions and the ECO nets check passed on the same layouts in the working checkout.
+* No script or patch of an ECO or metal change went out of use with the new layout: `flow/` and `eco/` serve the build as they stand.
 
 Open:
 
-* Flat setup is +9.5 ps in both revisions, no higher than release 1.1's, because its path lies inside the route map unit (`u_loads` to `u_select`), which the top's work does not touch (route-06, signoff-06).
-* Top hold is +8.3 ps (+7.1 ps in the ECO revision), 0.5 ps below release 1.1's after the surplus hold pads were taken out, and still positive (route-06).
-* The top keeps 1,154 hold buffers, 755 of them on the QM inputs from the clock tree stage, because the global route stage repairs on an estimate that differs from sign-off's by up to its 15 ps margin, and a hold repair on the routed database against sign-off's extraction is not built (route-05, route-06).
-* One gcell edge of the top stays one track over the reserve in the channel above the slices, which the 143-bit plan broadcast fills. The planned repeater tree was judged and not built, since the broadcast already holds 5.2 buffers a bit and a tree would take no wire out of the channel (route-04, route-05, route-06).
-* The base top's mutant 10 survives (29 of 30), as argued in [runs/mutants.rst](runs/mutants.rst). Its check is in the ECO testbench patch, since the base testbench is locked (signoff-06).
+* signoff-07 failed the gate-level runs at every configuration on the held dequeue case of `list_full`, from random and all-ones starts. The case rewrote only the table words that differed from the reference model's view, so a word never written kept the SRAM's start value, and the plan moved destinations that the model did not expect. The testbench fix (dbb8716) writes every word of the case's rows. It passes `list_full`, `random`, `deq_collide` and `enq_window` at RTL from zero, all-ones and random starts, but the gate-level runs and a new sign-off run have not been repeated.
+* The ECO slice's setup fell from +41.0 to +25.3 ps, and the ECO revision's flat setup is +3.5 ps, set by the read select through a new ECO gate into `u_read.r_mask` (eco-05). Placing or sizing the gates anew was not tried.
+* Top hold is +6.7 ps, below release 1.2's +8.3 ps (route-07). The top has 497 hold buffers, and a hold repair on the routed database against sign-off's extraction is not built.
+* Global routing leaves 79 edges of the slice (6 in route-03) and 2 of the top one track over the reserve. Detailed routing is clean, and what crowds the slice's band was not traced (route-07).
+* New mutant survivors: slice 21 (`u_sweep.pending` stuck at 0, caught before the merge), ECO slice 107 (`u_enq_port.accept` stuck at 1 in the age of P) and top 23 (`u_link_state.u_valid_sync` giving an earlier stage), besides the earlier ones ([runs/mutants.rst](runs/mutants.rst)). They have no case yet.
+* The tops' DRC, goals, levels and record checks of signoff-07 did not end before this landed, and the tops' figures were not recorded, so `runs/signoff.csv` holds the partitions' figures of signoff-07 and the tops' of release 1.2. A release run has not been made.
 * The ECO adds no flop where the plan had two hit flags. Only one dequeue can hit a read in the slice as built, and its mask is still in P when the read enters R, so a flag would be a register with no function (specification, The ECO).
 * The SRAM views are typical only, so every figure that crosses a bank is an estimate.
-* DRC is judged by the kit's deck on a sample of windows (a fifth of each die) with the default seed. The router found no violation on the whole layouts (signoff-06).
+* DRC is judged by the kit's deck on a sample of windows (a fifth of each die) with the default seed. The router found no violation on the whole layouts.
+* The link state check mixes three register groups by name in zero-delay simulation, so a register added later behind the hold is not covered by it.
 
 ## Building
 
