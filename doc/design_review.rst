@@ -98,7 +98,8 @@ run by ``make model``. Timing and placement runs are recorded in ``runs/``.
      - A valid flag, set by the first capture after the reference reset and
        synchronized one stage deeper than the levels, gates the comparison.
      - ``ref_reset`` (reference reset alone in mid-traffic with links down,
-       then a new fault right after it ends)
+       then a new fault right after it ends, read in LINK_DOWN at the edges
+       before and after the end of the hold)
    * - L3
      - A multi-group entry held in R lets a later copy carry a destination
        that a dequeue has just cleared. The return register, outside the
