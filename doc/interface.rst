@@ -584,6 +584,11 @@ Reference reset alone (``ref_rst_n``)
    the release has passed the synchronizers, the fabric side holds its last
    link levels and detects no edge. A link whose level changed in that time gives its edge when the hold
    ends, and a link that went down and came up again within it is not seen.
+   The first capture after the release is taken at the third rising edge of
+   ``ref_clk`` after ``ref_rst_n`` rises. Its valid flag passes three ``clk``
+   stages and the hold two more, so a held change shows in LINK_DOWN from
+   the sixth rising edge of ``clk`` after that ``ref_clk`` edge,
+   or the seventh when the first stage misses the flag, and never earlier.
    The fabric side keeps running.
 
 Scan shift
