@@ -64,19 +64,19 @@ lfe_top,bench_failover_cycles,1191
 lfe_top,bench_failover_four_cycles,1066
 lfe_top,bench_power_from_ns,20593
 lfe_top,bench_power_to_ns,29573
-lfe_top,cell_area_um2,1978.49
+lfe_top,cell_area_um2,1944.62
 lfe_top,core_area_um2,141955
 lfe_top,die_area_um2,143607
 lfe_top,excepted_endpoints,790
 lfe_top,exceptions,11
-lfe_top,hold_slack_ns,0.008252
+lfe_top,hold_slack_ns,0.006703
 lfe_top,max_delays_ns,0.94118
 lfe_top,period_ns,0.94118
-lfe_top,power_mw,163.883
-lfe_top,setup_slack_ns,0.046076
-lfe_top,synth_cells,6935
-lfe_top,timed_endpoints,17903
-lfe_top,wire_length_um,283176
+lfe_top,power_mw,163.746
+lfe_top,setup_slack_ns,0.042045
+lfe_top,synth_cells,7040
+lfe_top,timed_endpoints,17436
+lfe_top,wire_length_um,280120
 lfe_top_eco,bench_cycles,36885
 lfe_top_eco,bench_dense_block_cycles,128
 lfe_top_eco,bench_deq_failover_cycles,1364
@@ -84,16 +84,16 @@ lfe_top_eco,bench_failover_cycles,1191
 lfe_top_eco,bench_failover_four_cycles,1066
 lfe_top_eco,bench_power_from_ns,20593
 lfe_top_eco,bench_power_to_ns,31277
-lfe_top_eco,cell_area_um2,1978.49
+lfe_top_eco,cell_area_um2,1944.62
 lfe_top_eco,core_area_um2,141955
 lfe_top_eco,die_area_um2,143607
 lfe_top_eco,excepted_endpoints,790
 lfe_top_eco,exceptions,11
-lfe_top_eco,hold_slack_ns,0.007107
+lfe_top_eco,hold_slack_ns,0.006703
 lfe_top_eco,max_delays_ns,0.94118
 lfe_top_eco,period_ns,0.94118
-lfe_top_eco,power_mw,164.64
-lfe_top_eco,setup_slack_ns,0.046076
-lfe_top_eco,synth_cells,6935
-lfe_top_eco,timed_endpoints,17903
-lfe_top_eco,wire_length_um,283176
+lfe_top_eco,power_mw,164.535
+lfe_top_eco,setup_slack_ns,0.042045
+lfe_top_eco,synth_cells,7040
+lfe_top_eco,timed_endpoints,17436
+lfe_top_eco,wire_length_um,280120
