@@ -172,9 +172,9 @@ The static IR-drop limit of 3% per rail is split as 2% inside each partition
 and 1% in the top's grid, so the chip's grid must add its own drop on top of
 the block's 3%. The macro power is taken at 5 mW for each of the 17 256 x 128
 macros and 2 mW for each of the three 128 x 64 macros, 91 mW in all. With them, the whole
-design draws 164.9 mW at the typical corner in the testbench's sustained workload (sign-off
-run signoff-02 of the top), and static IR drop reads 0.52% in the slice, 0.37% in the route
-map unit and 0.92% in the top's own grid.
+design draws 163.7 mW in the base revision and 164.5 mW in the ECO revision at the typical
+corner in the testbench's sustained workload (sign-off run signoff-08), and static IR drop reads
+0.53% in the slice, 0.37% in the route map unit and 0.92% in the top's own grid.
 
 
 Revisions
@@ -231,17 +231,17 @@ Each timing view is written in a session of its own, with only that corner's cel
 and the partitions' views of the same corner loaded, and from the functional constraints
 without a driving cell on the ports. With several corners loaded, every view would carry the
 slow corner's clock-to-output and hide hold misses at the level above; with a driving cell,
-every arc would carry that cell's delay. In the views of release 1.2's run (signoff-06), the
+every arc would carry that cell's delay. In the views of release 1.3's run (signoff-09), the
 clock-to-output at the smallest load of the first registered output of each level reads:
 
 =================  ====================  ========  =========  ========
 level              pin                   slow      typical    fast
 =================  ====================  ========  =========  ========
-``lfe_slice``      ``deq_ready``         535.0     389.7      308.1
+``lfe_slice``      ``deq_ready``         505.0     371.5      294.2
 ``lfe_route_map``  ``plan_beat``         279.0     195.4      149.3
-``lfe_top``        ``ahb_hreadyout``     536.7     390.4      308.3
+``lfe_top``        ``ahb_hreadyout``     499.4     371.7      299.8
 =================  ====================  ========  =========  ========
 
 (ps, including each level's clock insertion from its ``clk`` pin; read from the view files of
-that run's build). The fast view's figure is 0.54 to 0.58 times the slow one's at every level;
+that run's build). The fast view's figure is 0.54 to 0.60 times the slow one's at every level;
 a fast view written with the slow corner loaded would read the slow figure.

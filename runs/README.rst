@@ -434,7 +434,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 28,950
      - 49.7 / 54.2
      - 96.77 x 192.24
-     - `<route-07.rst>`_, `<signoff-07.rst>`_
+     - `<route-07.rst>`_, `<signoff-07.rst>`_, `<signoff-08.rst>`_, `<signoff-09.rst>`_
    * - route-07
      - top, reference reset hold through a synchronizer
      - 6_final
@@ -446,7 +446,7 @@ derate, so every figure that crosses a bank is an estimate.
      - 24,160 (497 hold buffers)
      - not recomputed
      - 443.23 x 324.00
-     - `<route-07.rst>`_, `<signoff-07.rst>`_
+     - `<route-07.rst>`_, `<signoff-07.rst>`_, `<signoff-08.rst>`_, `<signoff-09.rst>`_
    * - eco-05
      - ECO slice on route-07's slice, held wiring
      - 6_final
@@ -458,4 +458,4 @@ derate, so every figure that crosses a bank is an estimate.
      - 29,132 (183 added)
      - 49.7 / 54.2
      - 96.77 x 192.24
-     - `<eco-05.rst>`_, `<signoff-07.rst>`_
+     - `<eco-05.rst>`_, `<signoff-07.rst>`_, `<signoff-08.rst>`_, `<signoff-09.rst>`_

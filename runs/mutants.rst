@@ -590,3 +590,80 @@ The ECO slice's survivors are 7 and 21 (``deq_here`` of bank 0 stuck at 1) in th
 numbers. 107 (``u_enq_port.accept`` stuck at 1 as the select of P's age) loads P's age from the
 port's input in every cycle, which by its text gives a waiting enqueue in P the age of whatever
 request is offered next. It has no case yet.
+
+Cases for the survivors of signoff-07
+-------------------------------------
+
+Three directed cases were added to existing runs of the testbench, and one Interface sentence
+gives the bound that the third one checks. Each was seen to fail on a copy of the RTL with the
+mutant made by hand and to pass on the clean RTL, through ``signoff run ... --only bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - case (commit)
+     - failure on the mutated copy
+   * - slice 21, ``u_sweep.pending`` stuck at 0
+     - ``enq_window``, late enqueues on slice 0: an enqueue of cell 12 is granted while its
+       re-read slot is still pending, and a dequeue of the cell follows two cycles after the
+       re-read issues (e880657)
+     - ``slice 0 returned destinations 00000030000000000000000000000000 of cell 12 twice in
+       plan 7``
+   * - ECO slice 107, ``u_enq_port.accept`` stuck at 1 in P's age
+     - ``enq_window``: an enqueue waits in P behind a held enqueue while a younger dequeue of
+       another cell waits in the dequeue port and a dequeue of its own cell follows; the next
+       enqueue must be accepted at a fixed cycle (e880657)
+     - ``age case enqueue behind E accepted in cycle 16775, where the case assumes 16773``, and
+       the same two cycles late in the base revision
+   * - top 23, ``u_valid_sync`` reading stage 0
+     - ``ref_reset`` reads LINK_DOWN at the third, fifth and seventh ``clk`` edges after the
+       ``ref_clk`` edge that sets the capture valid flag (9b85191, bound in Interface, Reference
+       reset alone, 283bd7e)
+     - ``LINK_DOWN (0034) read 00008000, 1 cycles before the first edge allowed after the
+       reference reset, held 00000000``
+
+Top mutant 10 (``wb_cell[4]`` inverted in ``enq_wb_open`` of slice 0) still survives. The new
+``deq_collide`` sequence on slice 0 (c48ae6a) enqueues a cell, or the cell 16 apart in the
+same bank, 1 to 4 cycles behind its last dequeue, with bit 4 set and clear, and passes on the
+mutated copy, as it does with the change in all four slices. In the write-back cycle the bank
+already refuses the enqueue, because the write-back holds bank ``cell[1:0]``, which the cell
+and its neighbour 16 apart share. The only other reader of ``enq_wb_open`` in that cycle is the
+choice between a moved enqueue that waits for a list credit and the sweep pointer, and
+Specification, Banks and stages, says that this order changes only latency, which Interface
+leaves free. A trace of the mutated copy, not kept, showed the runs reaching that state 171
+times with every check holding. No test can fail on it without checking an order that the
+Interface leaves free, so it is argued here and not caught.
+
+The release run signoff-09 (commit 6ace898) drew with these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw of 30 (85% needed)
+     - control draw of 20 (70% needed)
+     - survivors
+   * - slice
+     - 28
+     - 17
+     - 7, 23; control 97, 103, 106
+   * - route map unit
+     - 29, 2 set aside
+     - 19
+     - 5; control 101
+   * - slice, ECO revision
+     - 28
+     - 17
+     - 7, 21; control 96, 101, 103
+   * - top
+     - 29, 2 set aside
+     - 20
+     - 10
+   * - top, ECO revision
+     - 30, 2 set aside
+     - 20
+     - none
+
+Every survivor but the top's 10 is one argued under Remaining survivors or in the ECO's section,
+under its number there or another.
